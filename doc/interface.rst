@@ -285,7 +285,7 @@ core is out of reset and counts every cycle after that, and the arrival times on
 are meant to be counts of the same time base. Each of the eight media clocks has a 32-bit increment
 register and a 64-bit accumulator, which is zero out of reset and gains the increment at every cycle.
 Its upper 32 bits are the media-clock count, so the count advances at ``f_core * increment / 2^32``
-(8 kHz is an increment of 32,418 at 1.06 GHz, 90 kHz one of 364,700).
+(8 kHz is an increment of 32,415 at 1.06 GHz, 90 kHz one of 364,667).
 
 For each header the engine samples the time base *T* and the stream's accumulator *M* in one cycle
 and takes the age ``a = min((T - arrival) mod 2^32, 65535)``. The arrival in media-clock units is
@@ -318,8 +318,8 @@ Address        Access  Domain  Register
 ``0x0010``     RW      local   staging word 0 (table bits ``[31:0]``)
 ...            RW      local   staging words 1 to 6
 ``0x002C``     RW      local   staging word 7 (table bits ``[255:224]``)
-``0x0030``     RW      core    table command (writing it executes it; a read returns the last
-                               command written)
+``0x0030``     RW      core    table command (a write is executed in the core; a read is local
+                               and returns the last command written)
 ``0x0040``     RW      core    media-clock increment 0, and so on to ``0x005C`` for clock 7
 ``0x0060``     R       core    headers received
 ``0x0064``     R       core    headers forwarded
@@ -374,7 +374,9 @@ resource, the outcome is:
   port, and a write with bit 5 set keeps it.
 - Two ways with one key: bank 0 before bank 1, lower way first.
 - A relay-entry write and headers: a header accepted after the write's acknowledge sees the new
-  entry. For headers already in the engine the order is free.
+  entry. For headers already in the engine the order is free. An entry takes five writes, so the
+  host clears its valid bit first and sets it last, because headers can match and use an entry
+  between the writes.
 - A media-clock increment write and headers: headers accepted after the acknowledge use the new
   increment from their arrival time on. For headers already in the engine the order is free.
 - A command and a reset: see *Resets*.
@@ -398,13 +400,14 @@ Core reset (``rst_core_n``):
 - Control accesses to local registers go on during a core reset. An access to a core register that
   arrives, or is still outstanding, while the core is in reset or initializing waits and is executed
   once the core is ready. An access that was executed before the reset may be acknowledged from that
-  execution or executed again after the initialization. Its effect on the tables is erased by the
-  initialization either way, so the host rewrites the tables after every core reset.
+  execution, in which case the initialization erases its effect, or executed again after the
+  initialization, in which case its effect stays. The host rewrites every table and register after
+  a core reset, so both outcomes leave the same state.
 
 Control reset (``rst_ctrl_n``):
 
 - Within 4 ``clk_ctrl`` cycles of ``rst_ctrl_n`` falling, ``ctrl_ack`` is low and ``ctrl_rdata`` is 0.
-  ``ctrl_req`` is ignored until the control domain is out of reset, at most 4 ``clk_ctrl`` cycles after
+  ``ctrl_req`` is ignored until the control domain is out of reset, at most 5 ``clk_ctrl`` cycles after
   ``rst_ctrl_n`` rises. A request held high across that time is then served.
 - The staging words and the table command keep their values, so that a command that the core is
   executing never sees them change. A core access that was outstanding when the reset fell is

@@ -1,0 +1,189 @@
+Design review
+=============
+
+Each row is a case that breaks the architecture as first drawn up, worked through to its failure,
+with the fix and the test or run that covers it. Rows R1 to R11 came from the review of the
+architecture before design work. Rows R12 to R15 were found by reading it and were fixed in the
+design from the start. Rows R16 onward were found while the specification was written. Bench runs
+are named as in the testbench. Layout items are covered by the placement run or the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``hdr_out_tready`` registered before use, a header presented after edge 12 and accepted
+       on edge 13 is either sent twice (held) or withdrawn before its handshake, so any
+       backpressure duplicates or loses headers.
+     - high
+     - ``hdr_out_tready`` is the one port not registered first. It drives the output register's
+       clock-gate enables and the queue read pointer within 493 ps, and a registered copy feeds the
+       occupancy count.
+     - backpressure run, and setup of that path at the slow corner in the sign-off run
+   * - R2
+     - A beat that starts at the Ethernet header cannot hold the RTP fields. An untagged IPv6 frame
+       puts the sequence number at bytes 64 and 65 and the SSRC at bytes 70 to 73.
+     - high
+     - The beat starts at the IP version byte and the length sideband is the IP packet length.
+       IPv4 with IHL 5 to 11 and IPv6 without extension headers are parsed, and anything else is
+       punted.
+     - parse run (IPv4 IHL 5, 8, 11 and 12, IPv6 with and without an extension header)
+   * - R3
+     - A latch never reached the other leg. Stream 5 latches NAT port 40000, but its peer keeps
+       rewriting toward the signalled port 5004, so the caller gets no media.
+     - medium
+     - The legs are streams s and s XOR 0x200, in different context banks. Both rows are read on
+       edge 5, a latch writes both on edge 10, and the latch bypass matches either row.
+     - latch run (NAT rebinding with reverse traffic back to back with the latching packet)
+   * - R4
+     - A command waiting for a free slot never gets one while the input is full, so a command that
+       disables a flooding stream waits for the whole burst.
+     - medium
+     - A pending command takes the next slot ahead of any header. The acknowledge bound and the
+       header rate that remains (499 Mpps) are derived in the specification.
+     - commands run (commands during a sustained workload, each acknowledged within the bound)
+   * - R5
+     - The RFC 1624 update turns an IPv4 sender's 0x0000 (no checksum) into a nonzero wrong
+       checksum, and a computed 0x0000 is illegal on the wire.
+     - medium
+     - A zero IPv4 UDP checksum is passed unchanged, a computed zero is sent as 0xFFFF, and IPv6
+       UDP with a zero checksum is punted.
+     - checksum run, one case for each rule
+   * - R6
+     - A control reset clears the staging words while the core may still sample them, so a key row
+       is written with mixed bits and makes a false pinhole. A core reset clears the result while
+       the control side captures it, and ``ctrl_ack`` rises during the core reset.
+     - high
+     - The staging words, command and result registers hold data without reset. The core copies
+       the access when the synchronized request rises. ``rst_core_n`` enters the control domain
+       through its own synchronizer, which holds ``ctrl_ack`` low.
+     - resets run (control reset with a command pending under full traffic, core reset during a
+       statistics read, both at minimum length and in each cycle of the transfer)
+   * - R7
+     - A status flag cleared on read is lost when a control reset hits between the core's read and
+       the acknowledge, so the host reads zero after an event. This applies to the sticky flag of
+       the second revision.
+     - medium
+     - Flags that the host clears are write-one-to-clear, and reads have no side effect.
+     - resets run of the revised design (control reset during the flag read, then a second read)
+   * - R8
+     - A latency of 13 counted to presentation was 14 from transfer to transfer, with no margin.
+     - medium
+     - The rewriter finishes on edge 11 and the egress presents on edge 12, so the transfer is on
+       edge 13. Latency is defined from transfer to transfer.
+     - workload run (``bench_latency_cycles`` against the limit of 14)
+   * - R9
+     - The macro columns (179.4 um) leave about 3 um in a west arm of 182 um at 46%, tiers placed
+       from y = 86 um overrun a core of 253 um, and with less than about 7,100 um\ :sup:`2` of cells
+       the columns do not fit at all.
+     - medium
+     - The tiers are stacked down from the north edge and utilization stays within one point of
+       46%. Channel C narrows first, with its nets over the macros on M5 to M7, and the die grows
+       only with a written reason.
+     - placement run (floorplan check in CI against the synthesized area, global-route overflow at
+       the channel mouths)
+   * - R10
+     - The kit's Liberty charges each macro about 3 mW with a free-running clock, twice the 1.5 mW
+       estimate, and the IR analysis adds the estimate on top.
+     - low
+     - Each wrapper gates its macro's clock with the chip enable. The IR analysis takes the Liberty
+       power plus 1.5 mW per macro, which is at least the estimate, and the run record gives both
+       figures.
+     - sign-off run (power and static IR drop)
+   * - R11
+     - The macros' typical-only views apply their 50 ps hold at the fast corner, which would need
+       2 to 3 buffers on each of about 2,030 macro inputs in the narrow channels.
+     - low
+     - The clock script clocks the macro pins about 30 ps ahead of the registers that drive them,
+       and the hold buffers that remain are counted.
+     - sign-off run (hold at the fast corner after the clock tree, buffer count in the run record)
+   * - R12
+     - The host reads stream 5's context row to change its egress port. Stream 517 (its peer) then
+       latches NAT port 40000 and writes it into stream 5's peer port. The host writes back the row
+       it read, the peer port returns to the signalled 5004, and the reverse media is lost.
+     - medium
+     - A context write with the keep-latched bit (command bit 5) takes the remote port, the peer
+       port and the latched flag from the row as it stands in the command's slot.
+     - host_update run
+   * - R13
+     - An asynchronously asserted reset that feeds the synchronous resets of a running domain
+       reaches its flip-flops in different cycles. The port logic records an acknowledge that
+       ``ctrl_ack`` never shows, so the host waits forever, and ``hdr_out_tdata`` is cleared a
+       cycle before ``hdr_out_tvalid``.
+     - high
+     - Two plain flip-flops follow the asynchronous capture in every reset synchronizer, so the
+       assertion also happens on a clock edge and is timed.
+     - resets run (each reset alone in mid-traffic and in each cycle of a transfer)
+   * - R14
+     - With every clock gate forced on during reset, a control reset lets the staging and command
+       registers load while the core may still be copying them.
+     - high
+     - The gates of the crossing registers are held off during their own domain's reset, and every
+       other gate is forced on.
+     - resets run (control reset in each cycle of a table write's crossing, row read back)
+   * - R15
+     - An all-zero statistics row reads as a validated source at sequence 0 and transit 0. A first
+       packet with sequence 1000 counts about 1,000 losses, and its transit gives a jitter of about
+       100,000,000 ticks that takes over 200 packets to decay.
+     - medium
+     - The row has a seen bit. The first packet starts probation and loads sequence, transit and
+       timestamp without a jitter update, as a source restart does.
+     - stats run
+   * - R16
+     - The lower tier of column 1 ends at y = 85.1 um, so it covers the top 54 um of the lower
+       arm's 139.2 um west edge. Spread over the whole arm, about 220 of the 562 header input pins
+       would sit against key bank 0, whose M1 to M4 are blocked, and could not escape on M4.
+     - medium
+     - The header input pins are placed between y = 0 and the bottom of the lower tier, half on M4
+       and half on M6 at one pin per three tracks (40.5 um and 54.0 um).
+     - placement run (pin placement, and the CI check of pin sides)
+   * - R17
+     - Chain 15 cannot be balanced from the control domain alone. The control domain has about
+       430 flip-flops (staging words 256, command 32, port and access registers about 130,
+       handshake and synchronizers), while the core has well over 10,000 (the header store alone
+       4,096, the input and output registers 1,136). Each core chain then holds more than 660, and
+       a chain 15 of control flip-flops only is at least 35% short.
+     - low
+     - Chain 15 takes every control flip-flop, then a lockup latch on ``clk_ctrl``, then core
+       flip-flops until it matches the other chains.
+     - placement run (chain lengths in the CI scan check), scan shift simulation
+   * - R18
+     - A key-way write executes and ``rst_core_n`` falls before the control side captures the
+       acknowledge. The request is still high, so after the initialization the core executes the
+       write again and the way is valid, although the tables were said to be all zero after a core
+       reset whichever way the access went.
+     - low
+     - The specification states that a write executed a second time after the initialization stays
+       in its table. The host rewrites the tables after every core reset in any case.
+     - resets run (core reset in each cycle of a table write's crossing)
+   * - R19
+     - A relay entry's 128-bit address is written as four separate core accesses. Between them an
+       IPv6 entry in use holds a mix of old and new words, so headers sent to the mixed address
+       match it, and forwarded headers whose egress relay index names it leave with a mixed source
+       address.
+     - low
+     - None in hardware, because each word is a separate access. The host clears the entry's valid
+       bit and moves the streams that use it before rewriting the address words, and sets valid
+       last.
+     - commands run (an entry rewritten with valid cleared first misses during the rewrite and
+       matches the new address after it)
+   * - R20
+     - The example media-clock increments are off. At 1.06 GHz, 32,418 runs an 8 kHz clock at
+       8,000.78 Hz (97 ppm fast), and 364,700 a 90 kHz clock 90 ppm fast.
+     - low
+     - The increment is f x 2\ :sup:`32` / 1.06 GHz rounded, 32,415 for 8 kHz and 364,667 for
+       90 kHz.
+     - stats run (media-clock arrival at 8 kHz and 90 kHz)
+   * - R21
+     - A reset is released on the fourth clock edge after its port rises, or on the fifth when the
+       rise lands in the recovery window of the first synchronizer stage. A bench that counts the
+       domain out of reset 4 cycles after the rise places its first access one cycle early.
+     - low
+     - The first access after a reset is timed from the fifth edge after the rise. A request held
+       high across the release is served either way.
+     - resets run (an access in the first cycle after each reset ends)

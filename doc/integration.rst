@@ -1,0 +1,175 @@
+Hoverla-MRE integration notes
+=============================
+
+``mre_engine`` is delivered as one hard block, and the chip places 16 copies of it. Each copy relays
+1,024 media streams and has its own clocks, resets, header streams, control port and scan ports.
+Nothing is shared between copies. The parser abuts the header input on the west edge, the traffic
+manager takes the header output on the east edge, and the northeast notch of the L outline belongs
+to the traffic manager's descriptor memory. The function, clocking and floorplan are in the
+specification (*Hoverla-MRE specification*), and the ports and registers in the interface document
+(*Hoverla-MRE interface*).
+
+Views
+-----
+
+Both revisions, the base and the one that carries both functional changes, are handed over as
+separate sets of views. The repository's Makefile builds them from a clean checkout.
+
+==============  ============================================================================
+View            Contents
+==============  ============================================================================
+GDS             routed block with the kit's macros, L outline inside the bounding box,
+                nothing in the notch
+LEF             abstract of the bounding box with signal pins on M4 to M7 and supply pins
+                on M9
+Liberty         timing model of the block in ``func`` at SS (0.63 V, 100 C) and FF
+                (0.77 V, 0 C)
+netlist         routed Verilog netlist of ``mre_engine``, with the SRAMs as macro instances
+SPEF            parasitics extracted from the routed database
+SDC             one file for each mode, ``func`` and ``shift``
+pin order       the order and layer of the pins along each edge
+==============  ============================================================================
+
+The abstract describes a rectangle. Whether it leaves the notch free of obstructions is to be
+confirmed on the first abstract, and the chip floorplan must in any case let the descriptor memory
+sit inside the block's bounding box in the notch.
+
+Size
+----
+
+==================  ===================================================  ================
+Item                Estimate before the first synthesis                  Measured
+==================  ===================================================  ================
+core bounding box   303.8 um by 253.1 um                                 to be measured
+notch               0.4 W by 0.45 H at the northeast corner              to be measured
+                    (121.5 um by 113.9 um)
+cells               about 50,000                                         to be measured
+macros              eleven, 21,003 um\ :sup:`2`                          \
+==================  ===================================================  ================
+
+Ports
+-----
+
+==============  ================================================================  =====
+Edge            Ports                                                             Pins
+==============  ================================================================  =====
+west            ``hdr_in_tdata[511:0]``, ``hdr_in_tuser[47:0]``,                  562
+(lower arm)     ``hdr_in_tvalid``, ``hdr_in_tready``
+east            ``hdr_out_tdata[511:0]``, ``hdr_out_tuser[63:0]``,                578
+(lower arm)     ``hdr_out_tvalid``, ``hdr_out_tready``
+south           ``ctrl_req``, ``ctrl_write``, ``ctrl_addr[15:0]``,                121
+                ``ctrl_wdata[31:0]``, ``ctrl_ack``, ``ctrl_rdata[31:0]``,
+                ``clk_core``, ``clk_ctrl``, ``rst_core_n``, ``rst_ctrl_n``,
+                ``scan_en``, ``test_mode``, ``scan_in[15:0]``,
+                ``scan_out[15:0]``
+north, notch    none                                                              0
+==============  ================================================================  =====
+
+The header input pins sit in the lower 85 um of the west edge, below the macros of the west arm,
+and the header output pins within the 139 um east edge of the lower arm. The exact positions are in
+the pin order file. The port budgets, drivers and loads are those of the specification, section
+*Timing targets*. They assume that the parser and the traffic manager abut the block, so the chip
+must keep the wires at these edges short.
+
+Clocks and resets
+-----------------
+
+=================  ============================  ============================================
+Port               Functional mode               Note
+=================  ============================  ============================================
+``clk_core``       1.06 GHz                      enters on the south edge below the centroid
+                                                 of the cells (position to be measured)
+``clk_ctrl``       250 MHz, asynchronous to      enters on the south edge beside the control
+                   ``clk_core``                  port
+=================  ============================  ============================================
+
+Each clock port takes its clock directly, with no divided clock at the boundary. In ``shift`` both
+ports carry the tester's 100 MHz clock. The block's clock insertion delays are in its Liberty model
+and are to be measured.
+
+The two resets are active low, asynchronous and independent. They need no order and may overlap in
+any way. Their minimum length and the cycle counts of their effect are given in the interface
+document, section *Resets*.
+
+================  ==========================================================================
+Reset alone       Effect
+================  ==========================================================================
+``rst_core_n``    Headers inside the engine are lost, ``hdr_in_tready`` and ``hdr_out_tvalid``
+                  go low, and after the release the engine zeroes every table (512 core
+                  cycles) before it accepts headers again. Relay entries, media-clock
+                  increments, counters and the time base are cleared. The control port keeps
+                  answering its local registers, and core accesses wait. The host must rewrite
+                  the tables.
+``rst_ctrl_n``    The control port returns to idle with ``ctrl_ack`` low and ``ctrl_rdata`` 0.
+                  The staging words and command keep their values, and a core access in flight
+                  is executed at most once, so the host repeats it. Headers flow on unaffected.
+================  ==========================================================================
+
+The arrival time on ``hdr_in_tuser`` must count ``clk_core`` cycles on the same time base as the
+engine, which restarts with each engine's core reset (interface document, section *Media clocks*).
+After a core reset of one copy alone, the chip's arrival stamps and that copy's time base differ.
+The media-clock arrivals of that copy then carry an offset, which appears as one step in the jitter
+of streams that were running. The chip should restart the stamp counter for that copy with its
+reset where this matters.
+
+Scan
+----
+
+Each copy has 16 chains, ``scan_in[i]`` to ``scan_out[i]``, shifted at 100 MHz with ``scan_en`` and
+``test_mode`` at 1. In functional mode both must be tied or driven to 0. Chains 0 to 14 hold the core
+domain, and chain 15 holds the control domain followed by core flip-flops behind a lockup latch.
+Every chain inverts at each flip-flop, because the kit's scan flip-flops have only a QN output, so
+the pattern tools must use the chain's polarity from its length. The chain lengths are to be
+measured. The first two stages of each of the three reset synchronizers are not scanned. The SRAMs
+are held idle while shifting, and the block has no memory test logic of its own.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on the block's M9 straps, and the chip grid connects to them. The
+block's static IR-drop limit of 3% per rail is measured from those pins, so the drop in the chip
+grid down to the pins adds to it and must come out of the chip's own budget. Signals use M1 to M7
+only, and M8 and M9 carry the block's power grid.
+
+================================  ================
+Figure                            Value
+================================  ================
+power, workload activity          to be measured
+static IR drop, VDD               to be measured
+static IR drop, VSS               to be measured
+================================  ================
+
+Estimates
+---------
+
+Several figures rest on views that are not final, and they are marked as estimates wherever they
+are reported.
+
+===========================  ===============================================================
+Item                         Basis
+===========================  ===============================================================
+SRAM timing                  The kit's macro views are typical only (218 ps clock to output,
+                             50 ps setup and hold) and are used unchanged at SS and FF, so
+                             every path into or out of a macro is an estimate at both corners.
+SRAM power                   Each SRAM is taken at its Liberty power plus 1.5 mW, an estimate
+                             for full rate, and the IR-drop figure rests on it.
+SRAM layout                  The macros are the kit's abstract views, so their interiors are
+                             not covered by DRC or LVS beyond what a stock block shows.
+activity                     The power figure uses the bench's workload run, which carries no
+                             control traffic.
+===========================  ===============================================================
+
+Results
+-------
+
+=====================================  ================
+Figure                                 Value
+=====================================  ================
+setup WNS, ``func``, SS                to be measured
+hold WNS, ``func``, SS and FF          to be measured
+setup and hold WNS, ``shift``          to be measured
+clock insertion delay, ``clk_core``    to be measured
+clock insertion delay, ``clk_ctrl``    to be measured
+cell count and SLVT share              to be measured
+utilization of the L                   to be measured
+=====================================  ================
