@@ -1,0 +1,48 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= build/flow
+FLOW_VARIANT ?= base
+NUM_CORES ?= 8
+
+RESULTS = $(FLOW_WORK)/results/asap7/mre_engine/$(FLOW_VARIANT)
+
+# DFFHQx4 has no scan twin, and the platform overwrites a list set in the design's own file.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+CHECK_FLOORPLAN = openroad -python -exit -no_init scripts/check_floorplan.py
+
+.PHONY: ci synth floorplan place cts route final timing-place check-floorplan check-floorplan-catches early clean-flow
+
+ci:
+	signoff run signoff/mre_engine.toml --only lock,design,bench
+	$(MAKE) check-floorplan check-floorplan-catches early
+
+synth floorplan place cts route final:
+	$(ORFS) $@
+
+timing-place: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl MRE_REPORT_STAGE=3_place MRE_REPORT_MODE=func RUN_LOG_NAME_STEM=timing_place_func
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl MRE_REPORT_STAGE=3_place MRE_REPORT_MODE=shift RUN_LOG_NAME_STEM=timing_place_shift
+
+check-floorplan: place
+	$(CHECK_FLOORPLAN) --results $(RESULTS) --pin-order flow/pin_order.cfg --config flow/config.mk
+
+# The case lists one header input pin on the north edge, which the check must reject by name.
+check-floorplan-catches: place
+	! $(CHECK_FLOORPLAN) --results $(RESULTS) --pin-order tests/cases/pin_order_north.cfg --config flow/config.mk \
+		> $(RESULTS)/check_floorplan_catches.log 2>&1
+	grep -q "^FAIL pin sides.*hdr_in_tvalid on west, listed north" $(RESULTS)/check_floorplan_catches.log
+
+early: place
+	signoff run signoff/mre_engine.toml --early $(RESULTS)/3_place.odb
+
+clean-flow:
+	rm -rf $(FLOW_WORK)
+
+include $(wildcard mk/*.mk)

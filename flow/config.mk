@@ -1,0 +1,51 @@
+MRE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+MRE_KIT = $(FLOW_HOME)/platforms/asap7
+
+export DESIGN_NAME = mre_engine
+export DESIGN_NICKNAME = mre_engine
+export PLATFORM = asap7
+
+# synthesis
+export VERILOG_FILES ?= $(sort $(wildcard $(MRE_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(MRE_ROOT)/flow/constraints/mre_engine_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+
+# The stock adder map and yosys's own ABC pass ahead of the Liberty mapping both cost timing at
+# this size. DFFHQx4 is barred on make's command line, since the platform resets DONT_USE_CELLS.
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE :=
+
+# SRAM macros, typical views only
+export ADDITIONAL_LEFS = $(MRE_KIT)/lef/fakeram_256x128.lef $(MRE_KIT)/lef/fakeram7_256x256.lef
+export ADDITIONAL_LIBS = $(MRE_KIT)/lib/NLDM/fakeram_256x128.lib $(MRE_KIT)/lib/NLDM/fakeram7_256x256.lib
+
+# timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The flow leaves scan_en and test_mode free in the functional constraints, so that shift paths
+# are timed at the core clock and get hold repair.
+export MRE_SCAN_FREE = 1
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(MRE_ROOT)/flow/scripts/floorplan_size.tcl
+export FOOTPRINT_TCL = $(MRE_ROOT)/flow/scripts/pin_place.tcl
+export MRE_PIN_ORDER = $(MRE_ROOT)/flow/pin_order.cfg
+export POST_FLOORPLAN_TCL = $(MRE_ROOT)/flow/scripts/floorplan_post.tcl
+export MACRO_PLACEMENT_TCL = $(MRE_ROOT)/flow/scripts/macro_place.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(MRE_ROOT)/flow/scripts/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
