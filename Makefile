@@ -17,10 +17,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 CHECK_FLOORPLAN = openroad -python -exit -no_init scripts/check_floorplan.py
 
-.PHONY: ci synth floorplan place cts route final timing-place check-floorplan check-floorplan-catches early clean-flow
+.PHONY: image ci synth floorplan place cts route final timing-place check-floorplan check-floorplan-catches early clean-flow
 
 ci:
-	signoff run signoff/mre_engine.toml --only lock,design,bench
+	signoff run signoff/mre_engine.toml --only lock,design,bench,mutants
 	$(MAKE) check-floorplan check-floorplan-catches early
 
 synth floorplan place cts route final:
@@ -46,3 +46,11 @@ clean-flow:
 	rm -rf $(FLOW_WORK)
 
 include $(wildcard mk/*.mk)
+
+# layout picture of a stage, for the run records
+IMAGE_STAGE ?= 3_place
+IMAGE_RESOLUTION ?= 0.3
+image:
+	IMAGE_DB=$(RESULTS)/$(IMAGE_STAGE).odb IMAGE_OUT=$(RESULTS)/$(IMAGE_STAGE).png IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+		QT_QPA_PLATFORM=offscreen openroad -no_init flow/scripts/layout_image.tcl
+	convert $(RESULTS)/$(IMAGE_STAGE).png -resize 700x -colors 16 $(RESULTS)/$(IMAGE_STAGE)_small.png

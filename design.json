@@ -60,7 +60,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +case=workload",
+      "+test=backpressure +case=latch,workload +seed=2",
+      "+test=commands +case=workload +seed=3",
+      "+test=cases +case=parse,checksum",
+      "+test=cases +case=lookup,host_update",
+      "+test=cases +case=latch",
+      "+test=cases +case=stats",
+      "+test=cases +case=commands",
+      "+test=resets +reset=core +case=stats +seed=5",
+      "+test=resets +reset=ctrl +case=latch +seed=4"
     ]
   },
   "spec": "doc/spec.rst",

@@ -299,7 +299,8 @@ Control port
 A transfer is a four-phase handshake on ``clk_ctrl``. The host raises ``ctrl_req`` with
 ``ctrl_write``, ``ctrl_addr`` and ``ctrl_wdata`` stable. The engine raises ``ctrl_ack``, with
 ``ctrl_rdata`` valid for a read. The host lowers ``ctrl_req``, and the engine lowers ``ctrl_ack``. The
-host raises ``ctrl_req`` again only after ``ctrl_ack`` is low. ``ctrl_rdata`` holds its value until
+host raises ``ctrl_req`` again only after ``ctrl_ack`` is low, which happens within 2 ``clk_ctrl``
+cycles of ``ctrl_req`` falling. ``ctrl_rdata`` holds its value until
 the next read and is 0 after a control reset. A read of an address that is not listed returns 0, and
 a write to it or to a read-only register has no effect. Both are acknowledged.
 
@@ -395,7 +396,8 @@ Core reset (``rst_core_n``):
   low, and they stay low until the core is ready. Headers still in the engine are lost. The headers
   that had left before form an unbroken prefix of the input, in order.
 - After ``rst_core_n`` rises the core writes zeros to every row of every table (512 cycles), and is
-  then ready. Relay entries, increments, counters, the time base and the media-clock accumulators
+  ready within 600 ``clk_core`` cycles of the rise. The table command register is in the control
+  domain and keeps its value. Relay entries, increments, counters, the time base and the media-clock accumulators
   are zero.
 - Control accesses to local registers go on during a core reset. An access to a core register that
   arrives, or is still outstanding, while the core is in reset or initializing waits and is executed
