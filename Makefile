@@ -1,7 +1,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= build/flow
 FLOW_VARIANT ?= base
-NUM_CORES ?= 8
+
+# Thread count is fixed, since the placer and router results depend on it.
+NUM_CORES = 8
 
 RESULTS = $(FLOW_WORK)/results/asap7/mre_engine/$(FLOW_VARIANT)
 
@@ -20,11 +22,30 @@ CHECK_FLOORPLAN = openroad -python -exit -no_init scripts/check_floorplan.py
 .PHONY: image ci synth floorplan place cts route final timing-place check-floorplan check-floorplan-catches early clean-flow
 
 ci:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
 	signoff run signoff/mre_engine.toml --only lock,design,bench,mutants
+	$(MAKE) check-reset-x check-reset-x-bad
 	$(MAKE) check-floorplan check-floorplan-catches early
 
+# Each stage is redone when the content of its inputs changes, whatever the file dates say.
+STAMPS = scripts/flow_stamps.sh
+
 synth floorplan place cts route final:
+	$(STAMPS) check $@ $(FLOW_WORK) "$(DONT_USE) $(NUM_CORES)"
 	$(ORFS) $@
+	$(STAMPS) record $@ $(FLOW_WORK) "$(DONT_USE) $(NUM_CORES)"
+
+gds: final
+
+# timing with extracted parasitics at each corner
+timing-cts: cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl MRE_REPORT_STAGE=4_cts MRE_REPORT_MODE=func RUN_LOG_NAME_STEM=4_timing_func
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl MRE_REPORT_STAGE=4_cts MRE_REPORT_MODE=shift RUN_LOG_NAME_STEM=4_timing_shift
+
+timing-final: final
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl MRE_REPORT_STAGE=6_final MRE_REPORT_MODE=func RUN_LOG_NAME_STEM=6_timing_func
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl MRE_REPORT_STAGE=6_final MRE_REPORT_MODE=shift RUN_LOG_NAME_STEM=6_timing_shift
 
 timing-place: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl MRE_REPORT_STAGE=3_place MRE_REPORT_MODE=func RUN_LOG_NAME_STEM=timing_place_func

@@ -1,0 +1,14 @@
+Runs
+====
+
+One row per run that decided something. Times are wall clock on 8 threads. WNS and TNS are setup
+at the slow corner in ``func``, hold is the worst hold at the fast corner, all in ps. Area is the
+standard-cell area without fill, taps and macros.
+
+=================  ================  =========  ======  ====  ======  ========  =====  ==========  ================
+Run                RTL commit        Stage      WNS     TNS   Hold    Overflow  DRC    Area (um2)  Record
+=================  ================  =========  ======  ====  ======  ========  =====  ==========  ================
+place_trial        9c8632d           placement  +12.8   0     -11.0   n/a       n/a    9,406       `place_trial`_
+=================  ================  =========  ======  ====  ======  ========  =====  ==========  ================
+
+.. _place_trial: place_trial.rst
