@@ -170,15 +170,15 @@ are named as in the testbench. Layout items are covered by the placement run or 
      - None in hardware, because each word is a separate access. The host clears the entry's valid
        bit and moves the streams that use it before rewriting the address words, and sets valid
        last.
-     - commands run (an entry rewritten with valid cleared first misses during the rewrite and
-       matches the new address after it)
+     - no run. The rule is stated in the interface document, section Ordering, and the bench does
+       not rewrite an entry in use.
    * - R20
      - The example media-clock increments are off. At 1.06 GHz, 32,418 runs an 8 kHz clock at
        8,000.78 Hz (97 ppm fast), and 364,700 a 90 kHz clock 90 ppm fast.
      - low
      - The increment is f x 2\ :sup:`32` / 1.06 GHz rounded, 32,415 for 8 kHz and 364,667 for
        90 kHz.
-     - stats run (media-clock arrival at 8 kHz and 90 kHz)
+     - no run. The figures are corrected in the interface document, section Media clocks.
    * - R21
      - A reset is released on the fourth clock edge after its port rises, or on the fifth when the
        rise lands in the recovery window of the first synchronizer stage. A bench that counts the

@@ -169,7 +169,7 @@ the edge that accepts it.
 =================  ===============================  ========================  ==============
 Macro              Header slot                      Command slot (own table)  Initialization
 =================  ===============================  ========================  ==============
-key banks          read 3                           read 3 or write 4         write 4
+key banks          read 3                           read 3 or write 2         write 2
 context banks      read 5 (own and peer row),       read 5, and write 10      write 10
                    write 10 (own and peer row)      for a write
                    when the header latches
@@ -207,13 +207,14 @@ Edges are counted from the input transfer (edge 0).
 ====  ==========================  ======================================================================
 Edge  Unit                        Action
 ====  ==========================  ======================================================================
-0     ``mre_ingress``             header registered and written into the header store
+0     ``mre_ingress``             header registered in the beat register
 1     ``mre_parser``,             fields extracted, destination compared with the CAM, checksum partial
       ``mre_relay_cam``           sums started
-2     ``mre_key_hash``            key-bank rows registered at the macro pins
+2     ``mre_key_hash``,           key-bank rows registered at the macro pins, header written into its
+      ``mre_header_store``        store entry
 3     ``mre_key_lookup``          both key banks read
-4     ``mre_key_lookup``          eight ways compared, stream index registered
-5     ``mre_context``             own and peer context rows read
+4     ``mre_key_lookup``          eight way hits registered, the way select drives the context pins
+5     ``mre_context``             own and peer context rows read, stream index registered
 6     ``mre_context``,            context registered after the latch bypass, SSRC compared, statistics
       ``mre_stats``,              row and media-clock sample registered
       ``mre_media_clock``
