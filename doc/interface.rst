@@ -129,7 +129,7 @@ comparison and rewrite. The family comes from the relay entry's or the stream's 
 Lookup
 ------
 
-The relay-address CAM has ``CAM_DEPTH`` entries (8 in this revision). An entry matches when it is
+The relay-address CAM has ``CAM_DEPTH`` entries (4 in this revision, chosen at the first synthesis). An entry matches when it is
 valid, its IPv6 flag equals the header's family, and its address equals the header's destination
 address. The lowest matching entry gives the 4-bit relay index. The 20-bit key is the relay index in
 bits ``[19:16]`` and the UDP destination port in bits ``[15:0]``.
@@ -421,4 +421,9 @@ Scan
 
 In functional mode ``scan_en`` and ``test_mode`` are 0. In shift mode both are 1 and both clock ports
 carry the tester's clock. ``scan_in[i]`` feeds chain *i* and ``scan_out[i]`` ends it. Chains 0 to 14
-hold the core domain and chain 15 the control domain. No table is written while ``scan_en`` is 1.
+hold the core domain, and chain 15 holds the control domain followed by core flip-flops behind a
+lockup latch. No table is written while ``scan_en`` is 1.
+
+With ``test_mode`` at 1 each reset bypasses its synchronizer, so its domain is in reset from the
+first clock edge at which the port is low until the port rises. With ``scan_en`` at 0 the engine
+otherwise works as in functional mode.

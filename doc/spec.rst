@@ -25,7 +25,10 @@ the oldest finished entry into the output register.
 
 The lookup runs in two steps. The relay-address CAM turns the destination address into a 4-bit
 relay index, and CRC-32C of the relay index and UDP destination port gives one row in each of the
-two key banks. Eight ways are compared, and the hit gives the 10-bit stream index. The stream index
+two key banks. Eight ways are compared, and the hit gives the 10-bit stream index. The CAM holds
+four entries (parameter ``CAM_DEPTH``, 4 to 16). The first synthesis counted 55,290 cells at depth 4,
+57,444 at 8 and 63,527 at 16 (run record *CAM depth trial*), and 4 is nearest the planned 50,000.
+The index field stays 4 bits wide, so a later depth up to 16 changes no table format. The stream index
 then selects the context row, its peer's row (stream index XOR 0x200, always in another context
 bank), two rows of the shared address table and the statistics row.
 

@@ -475,8 +475,6 @@ def workload_case():
 
     case.comment('relay entries, media clocks')
     standard_relays(case)
-    case.relay_entry(4, ipv4('198.51.100.30'), False)
-    case.relay_entry(5, ipv6('2001:db8:100::30'), True)
     case.increment(1, 1 << 31)
     case.increment(2, 364700)
     case.increment(3, 32418)
@@ -485,7 +483,7 @@ def workload_case():
     callees4 = [ipv4(f'192.0.2.{host}') for host in range(1, 17)]
     callers6 = [ipv6(f'2001:db8:a::{host:x}') for host in range(1, 13)]
     callees6 = [ipv6(f'2001:db8:b::{host:x}') for host in range(1, 9)]
-    relay_ports = {relay: rng.sample(range(20000, 40000, 2), 40) for relay in range(6)}
+    relay_ports = {relay: rng.sample(range(20000, 40000, 2), 64) for relay in range(4)}
     endpoints = set()
 
     def endpoint(pool):
@@ -499,7 +497,7 @@ def workload_case():
     latching = []
     for index in sorted(rng.sample(range(512), 64)):
         family = rng.random() < 0.3
-        relays = rng.sample([2, 3, 5] if family else [0, 1, 4], 2)
+        relays = rng.sample([2, 3] if family else [0, 1], 2)
         clock = rng.choices([0, 1, 2, 3], [3, 3, 2, 2])[0]
         caller = endpoint(callers6 if family else callers4)
         callee = endpoint(callees6 if family else callees4)
@@ -905,6 +903,9 @@ def stats_case():
     standard_relays(case)
     case.increment(5, 1 << 28)
     case.increment(6, 32418)
+    shifts = {1: 1, 2: 2, 3: 3, 4: 4, 7: 6}
+    for clock, shift in shifts.items():
+        case.increment(clock, 1 << (32 - shift))
 
     def stream(index, family=False, clock=0, sequence=0):
         host = index & 0xFF
@@ -927,7 +928,9 @@ def stats_case():
     inexact, _ = stream(0x017, clock=6, sequence=9)
     burst, burst_peer = stream(0x018, sequence=65500)
     broken, _ = stream(0x019, sequence=500)
-    streams = [main, wrap, exact, disabled, latched, plain, inexact, burst, burst_peer, broken]
+    clocked = [stream(index, clock=clock, sequence=100 * clock)[0]
+               for index, clock in zip((0x01A, 0x11B, 0x21C, 0x31D, 0x01E), shifts)]
+    streams = [main, wrap, exact, disabled, latched, plain, inexact, burst, burst_peer, broken] + clocked
     case.configure(streams)
     case.time_origin()
 
@@ -1002,6 +1005,21 @@ def stats_case():
     case.drain()
     row = case.read_statistics(exact)
     assert row.jitter_known and row.transit_tag is not None
+
+    case.comment('jitter on the remaining media clocks, whose counts step every few cycles')
+    case.time_origin()
+    start = 0
+    for number in range(8):
+        for position, target in enumerate(clocked):
+            arrival = start + 10 * position
+            shift = shifts[target.clock]
+            target.timestamp = (0x30000000 + (arrival >> shift) + case.random.randrange(40)) & MASK32
+            case.media(target, PROBATION if number == 0 else FORWARDED, arrival=arrival)
+        start += 64 * case.random.randrange(1, 4)
+    case.drain()
+    for target in clocked:
+        row = case.read_statistics(target)
+        assert row.jitter_known and row.jitter != 0
 
     case.comment('misses leave every row alone')
     for kind in (KEY_MISS, CAM_MISS, NOT_PARSED):
@@ -1191,7 +1209,12 @@ def commands_case():
     case = Case('commands', 1007)
     rng = case.random
     case.start()
-    standard_relays(case)
+
+    # the traffic uses entries 0 to 2 and leaves the last one to the commands
+    spare_entry = model.CAM_DEPTH - 1
+    case.relay_entry(0, RELAY_A4, False)
+    case.relay_entry(1, RELAY_B4, False)
+    case.relay_entry(2, RELAY_A6, True)
     case.increment(2, 364700)
 
     streams = []
@@ -1204,7 +1227,8 @@ def commands_case():
             caller, callee = ipv4(f'203.0.113.{host}'), ipv4(f'192.0.2.{host}')
         first, second = call(index, family, (caller, rng.randrange(1024, 65536)),
                              (callee, rng.randrange(1024, 65536)), 20000 + 4 * host, 20002 + 4 * host,
-                             rng.randrange(1 << 32), rng.randrange(1 << 32), rng.choice([0, 2]))
+                             rng.randrange(1 << 32), rng.randrange(1 << 32), rng.choice([0, 2]),
+                             relays=(2, 2) if family else (0, 1))
         for stream in (first, second):
             stream.sequence = rng.randrange(1 << 16)
             stream.timestamp = rng.randrange(1 << 32)
@@ -1251,10 +1275,19 @@ def commands_case():
         case.read_statistics(index)
 
     def relay_group():
-        entry = rng.choice([6, 7])
         address = ipv6(f'2001:db8:200::{rng.randrange(1 << 16):x}') | rng.randrange(1 << 16)
-        case.relay_entry(entry, address, rng.random() < 0.5, valid=rng.random() < 0.5)
-        base = model.REGISTER_RELAY + model.RELAY_STRIDE * entry
+        case.relay_entry(spare_entry, address, rng.random() < 0.5, valid=rng.random() < 0.5)
+        base = model.REGISTER_RELAY + model.RELAY_STRIDE * spare_entry
+        for offset in (0x0, 0x4, 0x8, 0xC):
+            case.ctrl_read(base + offset)
+        case.ctrl_read(base + 0x10, 0x3)
+
+        # an entry at or above the depth reads 0 whatever was written
+        missing = rng.randrange(model.CAM_DEPTH, 16)
+        case.relay_entry(missing, rng.randrange(1 << 128), rng.random() < 0.5)
+        missing_base = model.REGISTER_RELAY + model.RELAY_STRIDE * missing
+        for offset in (0x0, 0x4, 0x8, 0xC, 0x10):
+            case.ctrl_read(missing_base + offset)
         for offset in (0x0, 0x4, 0x8, 0xC):
             case.ctrl_read(base + offset)
         case.ctrl_read(base + 0x10, 0x3)
@@ -1310,18 +1343,18 @@ def lookup_case():
     case.start()
 
     address_a = ipv4('198.51.100.10')
-    address_b = ipv4('198.51.100.20')
     address_c = ipv4('198.51.100.30')
-    address_x = ipv6('2001:db8:100::10')
-    address_y = ipv6('2001:db8:100::30')
+    address_x = (0xFFFF << 32) | address_c
+    address_z = (0xDEADBEEF_0BADF00D_CAFED00D << 32) | address_c
+    families = {0: False, 1: True, 2: False, 3: False}
+
+    # entry 2 repeats entry 0 to show the lowest match, and entry 1 is an IPv6 address that ends in the
+    # IPv4 address of entry 3 to show the family check
     case.comment('relay entries')
     case.relay_entry(0, address_a, False)
     case.relay_entry(1, address_x, True)
     case.relay_entry(2, address_a, False)
-    case.relay_entry(3, address_b, False, valid=False)
-    case.relay_entry(4, (0xFFFF << 32) | address_c, True)
-    case.relay_entry(5, (0xDEADBEEF_0BADF00D_CAFED00D << 32) | address_c, False)
-    case.relay_entry(6, address_y, True)
+    case.relay_entry(3, address_z, False)
 
     # every stream takes the same sender, so the verdict word shows which one was found
     sender4 = (0x1234_5678_9ABC << 32) | ipv4('203.0.113.77'), 16384
@@ -1331,7 +1364,7 @@ def lookup_case():
 
     def stream(index, relay, port, family=False, egress_port=None):
         first, _ = call(index, family, sender6 if family else sender4, callee6 if family else callee4, port,
-                        egress_port or 40000 + index, 0x77777777, 0, relays=(relay, 6 if family else 5))
+                        egress_port or 40000 + index, 0x77777777, 0, relays=(relay, 1 if family else 3))
         first.sequence = 2000
         first.timestamp = 5000
         return first
@@ -1347,13 +1380,13 @@ def lookup_case():
     other_port = next(port for port in range(36002, 65536, 2)
                       if model.key_rows(port)[0] == duplicate[0])
     relay_port = next(port for port in range(36002, 65536, 2)
-                      if model.key_rows((5 << 16) | port)[1] == duplicate[1])
+                      if model.key_rows((3 << 16) | port)[1] == duplicate[1])
     duplicates = {name: stream(index, 0, key_port) for name, index in
                   (('bank0_way2', 0x050), ('bank0_way3', 0x151), ('bank1_way0', 0x252), ('bank1_way1', 0x353),
                    ('bank1_way3', 0x054), ('bank0_way0', 0x155))}
     other = stream(0x056, 0, other_port)
-    other_relay = stream(0x057, 5, relay_port)
-    by_relay = {relay: stream(0x060 + relay, relay, 37000, relay in (1, 4, 6)) for relay in range(7)}
+    other_relay = stream(0x057, 3, relay_port)
+    by_relay = {relay: stream(0x060 + relay, relay, 37000, family) for relay, family in families.items()}
     streams = list(duplicates.values()) + [other, other_relay] + list(by_relay.values())
     for member in streams:
         case.context(member)
@@ -1428,39 +1461,58 @@ def lookup_case():
     case.comment('relay address matching')
     relays = list(by_relay.values())
     shared(relays)
-    for relay in range(7):
-        member = by_relay[relay]
-        destination = {0: address_a, 1: address_x, 2: address_a, 3: address_b, 4: address_c,
-                       5: address_c, 6: address_y}[relay]
-        family = relay in (1, 4, 6)
-        if relay == 4:
-            destination = (0xFFFF << 32) | address_c
-        result = case.media(member, advance=False, destination=destination, ipv6=family)
-        expected = {0: 0, 1: 1, 2: 0, 3: None, 4: 4, 5: 5, 6: 6}[relay]
-        if expected is None:
-            assert result.reason == CAM_MISS, relay
-        else:
-            assert result.stream == by_relay[expected].index, relay
+    destinations = {0: address_a, 1: address_x, 2: address_a, 3: address_c}
+    found = {0: 0, 1: 1, 2: 0, 3: 3}
+    for relay, member in by_relay.items():
+        result = case.media(member, advance=False, destination=destinations[relay], ipv6=families[relay])
+        assert result.stream == by_relay[found[relay]].index, relay
     case.media(by_relay[1], CAM_MISS, advance=False, destination=address_x ^ (1 << 120))
+    case.media(by_relay[1], CAM_MISS, advance=False, destination=address_x ^ (1 << 47))
+    case.media(by_relay[1], CAM_MISS, advance=False, destination=address_c)
+    case.media(by_relay[1], CAM_MISS, advance=False, destination=address_z)
     case.media(by_relay[1], CAM_MISS, advance=False, destination=(0xFFFF << 32) | address_a)
     case.media(by_relay[0], CAM_MISS, advance=False, destination=address_a ^ 1)
 
     case.comment('relay entry changes')
     case.drain()
     case.ctrl_write(model.REGISTER_RELAY + 0x10, 0)
+    for _ in range(2):
+        result = case.media(by_relay[0], destination=address_a)
+    assert result.stream == by_relay[2].index
+    case.drain()
+    case.ctrl_write(model.REGISTER_RELAY + model.RELAY_STRIDE * 3 + 0x10, 0)
+    case.media(by_relay[3], CAM_MISS, advance=False, destination=address_c)
+    case.drain()
     case.ctrl_write(model.REGISTER_RELAY + model.RELAY_STRIDE * 3 + 0x10, 1)
-    for relay in (0, 3):
-        member = by_relay[relay]
-        for _ in range(2):
-            result = case.media(member, destination=case.relay_addresses[relay])
-        assert result.stream == by_relay[2 if relay == 0 else 3].index
+    for _ in range(2):
+        result = case.media(by_relay[3], destination=address_c)
+    assert result.stream == by_relay[3].index
     case.drain()
     case.ctrl_write(model.REGISTER_RELAY + 0x10, 1)
     result = case.media(by_relay[0], destination=address_a)
     assert result.stream == by_relay[0].index
 
+    case.comment('entries from the depth up take no writes and never match')
+    address_d4 = ipv4('198.51.100.40')
+    address_d6 = ipv6('2001:db8:100::40')
+    for entry in range(model.CAM_DEPTH, 16):
+        family = bool(entry & 1)
+        case.relay_entry(entry, address_d6 if family else address_d4, family)
+        base = model.REGISTER_RELAY + model.RELAY_STRIDE * entry
+        for offset in (0x0, 0x4, 0x8, 0xC, 0x10):
+            case.ctrl_read(base + offset)
+    case.media(by_relay[0], CAM_MISS, advance=False, destination=address_d4)
+    case.media(by_relay[1], CAM_MISS, advance=False, destination=address_d6)
+    for entry in range(model.CAM_DEPTH):
+        base = model.REGISTER_RELAY + model.RELAY_STRIDE * entry
+        for word in range(4):
+            case.ctrl_read(base + 4 * word)
+        case.ctrl_read(base + 0x10, 0x3)
+    result = case.media(by_relay[3], destination=address_c)
+    assert result.stream == by_relay[3].index
+
     case.drain()
-    for member in (duplicates['bank0_way2'], duplicates['bank0_way0'], by_relay[5], by_relay[2]):
+    for member in (duplicates['bank0_way2'], duplicates['bank0_way0'], by_relay[3], by_relay[2]):
         case.read_statistics(member)
     case.finish()
     return case

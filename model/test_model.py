@@ -200,6 +200,37 @@ class Jitter(unittest.TestCase):
         self.assertFalse(engine.statistics[0x005].jitter_known)
 
 
+class Relay(unittest.TestCase):
+    def test_lowest_valid_entry_of_the_family(self):
+        engine = model.Engine()
+        address = ipv4('198.51.100.10')
+        engine.relay[0] = model.RelayEntry(address, False, False)
+        engine.relay[1] = model.RelayEntry((0xFFFF << 32) | address, True, True)
+        engine.relay[2] = model.RelayEntry((0xABCD << 96) | address, True, False)
+        engine.relay[3] = model.RelayEntry(address, True, False)
+        self.assertEqual(engine.cam_lookup(False, address), 2)
+        self.assertEqual(engine.cam_lookup(True, (0xFFFF << 32) | address), 1)
+        self.assertIsNone(engine.cam_lookup(True, address))
+        engine.relay[2].valid = False
+        self.assertEqual(engine.cam_lookup(False, address), 3)
+
+    def test_entries_from_the_depth_up(self):
+        engine = model.Engine()
+        self.assertEqual(engine.read(model.REGISTER_CONFIGURATION), (model.CAM_DEPTH, model.MASK32))
+        last = model.REGISTER_RELAY + model.RELAY_STRIDE * (model.CAM_DEPTH - 1)
+        engine.write(last, 0x0A000001)
+        engine.write(last + 0x10, 1)
+        for entry in range(model.CAM_DEPTH, 16):
+            base = model.REGISTER_RELAY + model.RELAY_STRIDE * entry
+            for offset in (0x0, 0x4, 0x8, 0xC, 0x10):
+                engine.write(base + offset, model.MASK32)
+                self.assertEqual(engine.read(base + offset), (0, model.MASK32))
+        self.assertEqual(engine.read(last), (0x0A000001, model.MASK32))
+        self.assertEqual(engine.read(last + 0x10), (1, model.MASK32))
+        self.assertIsNone(engine.cam_lookup(False, model.MASK32))
+        self.assertEqual(engine.cam_lookup(False, 0x0A000001), model.CAM_DEPTH - 1)
+
+
 class Latch(unittest.TestCase):
     def test_paired_latch_and_keep(self):
         engine = engine_with_stream(False, latch_allowed=True, paired=True)

@@ -1,5 +1,5 @@
 module mre_ctrl_port #(
-  parameter int CAM_DEPTH = 8
+  parameter int CAM_DEPTH = 4
 ) (
   input  logic         clk,
   input  logic         reset,

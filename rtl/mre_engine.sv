@@ -1,5 +1,5 @@
 module mre_engine #(
-  parameter int CAM_DEPTH = 8
+  parameter int CAM_DEPTH = 4
 ) (
   input  logic         clk_core,
   input  logic         clk_ctrl,

@@ -23,6 +23,7 @@ module mre_engine_tb;
   localparam logic [15:0] REG_RECEIVED = 16'h0060;
   localparam logic [15:0] REG_TIME_BASE = 16'h0070;
   localparam logic [15:0] REG_RELAY = 16'h0100;
+  localparam int RELAY_SLOTS = 16;
   localparam logic [31:0] IDENTITY = 32'h4D52_4531;
 
   localparam int TABLE_KEY0 = 0;
@@ -136,6 +137,8 @@ module mre_engine_tb;
   real ctrl_sample_ns;
   int watchdog_us;
   int error_count;
+
+  // from the configuration register, 0 until the first read
   int cam_depth;
 
   function automatic int unsigned random_word();
@@ -224,6 +227,7 @@ module mre_engine_tb;
   int ctrl_reset_count;
   longint ctrl_fall_edge;
   longint ctrl_rise_edge;
+  bit scan_active;
 
   function automatic void assert_core_reset();
     rst_core_n = 1'b0;
@@ -268,9 +272,9 @@ module mre_engine_tb;
   bit command_known;
   logic [255:0] row_value [int];
   logic [255:0] row_unknown [int];
-  logic [31:0] relay_value [16][5];
+  logic [31:0] relay_value [RELAY_SLOTS][5];
   logic [31:0] increment_value [8];
-  bit relay_unknown [16][5];
+  bit relay_unknown [RELAY_SLOTS][5];
   bit increment_unknown [8];
   int headers_since_flush;
   int stream_hits;
@@ -317,7 +321,7 @@ module mre_engine_tb;
   function automatic void clear_core_shadows();
     row_value.delete();
     row_unknown.delete();
-    for (int entry = 0; entry < 16; entry++)
+    for (int entry = 0; entry < RELAY_SLOTS; entry++)
       for (int word = 0; word < 5; word++) begin
         relay_value[entry][word] = '0;
         relay_unknown[entry][word] = 1'b0;
@@ -478,7 +482,7 @@ module mre_engine_tb;
       core_flush_pending = 1'b0;
     end
 
-    if (monitor_armed) begin
+    if (monitor_armed && !scan_active) begin
       if (quiet && hdr_in_tready)
         fail("hdr_in_tready high during core reset or initialization");
       if (quiet && hdr_out_tvalid)
@@ -657,6 +661,13 @@ module mre_engine_tb;
       prev_ctrl_rdata = ctrl_rdata;
       return;
     end
+    if (scan_active) begin
+      ctrl_ack_seen = ctrl_ack;
+      ctrl_rdata_seen = ctrl_rdata;
+      prev_ctrl_ack = ctrl_ack;
+      prev_ctrl_rdata = ctrl_rdata;
+      return;
+    end
 
     if (reset_effect && (ctrl_ack || ctrl_rdata != 0))
       fail($sformatf("control reset: ctrl_ack %0d ctrl_rdata %08x", ctrl_ack, ctrl_rdata));
@@ -734,7 +745,7 @@ module mre_engine_tb;
           value = IDENTITY;
         else if (word == REG_CONFIG) begin
           value = 32'(cam_depth);
-          known = 32'h1F;
+          known = cam_depth == 0 ? '0 : 32'h1F;
         end else if (word == REG_STATUS) begin
           known = '0;
         end else begin
@@ -1241,11 +1252,11 @@ module mre_engine_tb;
     repeat (RESET_EFFECT_CYCLES) ctrl_step();
     host_read(REG_IDENTITY, value);
     host_read(REG_CONFIG, value);
-    cam_depth = value[4:0];
-    if (cam_depth < 4 || cam_depth > 16) begin
-      fail($sformatf("CAM depth %0d outside 4 to 16", cam_depth));
-      cam_depth = 8;
+    if (value[4:0] < 4 || value[4:0] > RELAY_SLOTS) begin
+      fail($sformatf("CAM depth %0d outside 4 to %0d", value[4:0], RELAY_SLOTS));
+      finish_run();
     end
+    cam_depth = value[4:0];
     wait_core_ready("start");
   endtask
 
@@ -1571,7 +1582,7 @@ module mre_engine_tb;
         case (random_below(5))
           0: ctrl_access_locked_read(REG_RECEIVED + 16'(4 * random_below(4)), data);
           1: ctrl_access_locked_read(REG_TIME_BASE, data);
-          2: ctrl_access_locked_read(REG_RELAY + 16'(32 * random_below(cam_depth) + 4 * random_below(5)), data);
+          2: ctrl_access_locked_read(REG_RELAY + 16'(32 * random_below(RELAY_SLOTS) + 4 * random_below(5)), data);
           3: begin
             index = random_below(8);
             ctrl_access_locked_read(REG_INCREMENT + 16'(4 * index), data);
@@ -1627,9 +1638,9 @@ module mre_engine_tb;
     host_read(16'h00C4, value);
     host_read(16'h00FC, value);
     host_read(REG_RELAY + 16'h14, value);
-    host_read(REG_RELAY + 16'(32 * cam_depth), value);
-    host_write(REG_RELAY + 16'(32 * cam_depth), 32'h1234_5678);
-    host_read(REG_RELAY + 16'(32 * cam_depth), value);
+    host_write(REG_RELAY + 16'h14, 32'hFFFF_FFFF);
+    host_read(REG_RELAY + 16'h14, value);
+    host_read(REG_RELAY + 16'(32 * RELAY_SLOTS), value);
     host_write(REG_RECEIVED, 32'h5555_5555);
     check_counters();
     host_write(REG_TIME_BASE, 32'h0);
@@ -1659,11 +1670,142 @@ module mre_engine_tb;
       host_write(REG_RELAY + 16'(32 * entry + 4 * word), random_word());
     for (int word = 0; word < 5; word++)
       host_read(REG_RELAY + 16'(32 * entry + 4 * word), value);
+
+    // slots from the depth up read 0 after a write
+    for (int missing = cam_depth; missing < RELAY_SLOTS; missing++)
+      for (int word = 0; word < 5; word++) begin
+        host_write(REG_RELAY + 16'(32 * missing + 4 * word), random_word() | 32'h1);
+        host_read(REG_RELAY + 16'(32 * missing + 4 * word), value);
+      end
+
+    // the entries keep their words
+    for (int other = 0; other <= entry; other++)
+      for (int word = 0; word < 5; word++)
+        host_read(REG_RELAY + 16'(32 * other + 4 * word), value);
+
     for (int word = 4; word >= 0; word--)
       host_write(REG_RELAY + 16'(32 * entry + 4 * word), saved[word]);
     host_write(REG_INCREMENT + 16'h1C, random_word());
     host_read(REG_INCREMENT + 16'h1C, value);
     host_write(REG_INCREMENT + 16'h1C, saved[5]);
+  endtask
+
+  // tables in shift mode
+
+  localparam int SCAN_ROWS = 11;
+
+  task automatic scan_checks();
+    int table_number [SCAN_ROWS];
+    int index [SCAN_ROWS];
+    logic [255:0] pattern;
+    logic [15:0] first_scan_out;
+    bit shifted;
+    int waited;
+
+    // rows of every table and bank, from a clean core
+    core_reset_pulse();
+    table_number = '{TABLE_KEY0, TABLE_KEY1, TABLE_ADDRESS, TABLE_CONTEXT, TABLE_CONTEXT, TABLE_CONTEXT,
+                     TABLE_CONTEXT, TABLE_STATS, TABLE_STATS, TABLE_STATS, TABLE_STATS};
+    for (int row = 0; row < SCAN_ROWS; row++) begin
+      index[row] = row < 3 ? random_below(256) : 256 * ((row - 3) % 4) + random_below(256);
+      for (int word = 0; word < 8; word++)
+        pattern[32*word +: 32] = random_word();
+      write_row(table_number[row], index[row], pattern & table_mask(table_number[row]), 1'b0);
+    end
+    for (int word = 0; word < 8; word++)
+      host_write(REG_STAGING + 16'(4 * word), random_word());
+
+    // a write command for each row, whether or not it is acknowledged
+    ctrl_lock();
+    ctrl_step();
+    scan_active = 1'b1;
+    scan_en = 1'b1;
+    test_mode = 1'b1;
+    first_scan_out = scan_out;
+    shifted = 1'b0;
+    for (int row = 0; row < SCAN_ROWS; row++) begin
+      ctrl_write = 1'b1;
+      ctrl_addr = REG_COMMAND;
+      ctrl_wdata = command_word(table_number[row], 1'b1, 1'b0, index[row]);
+      ctrl_req = 1'b1;
+      for (waited = 0; waited < CORE_ACK_CYCLES && !ctrl_ack; waited++) begin
+        ctrl_step();
+        shifted |= scan_out !== first_scan_out;
+      end
+      ctrl_req = 1'b0;
+      for (waited = 0; waited < ACK_RELEASE_CYCLES && ctrl_ack; waited++)
+        ctrl_step();
+      ctrl_step();
+    end
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    repeat (2) ctrl_step();
+    staging_known = '0;
+    ctrl_unlock();
+
+    // A netlist with scan chains has shifted every flip-flop in the window, so there both domains are
+    // reset and the rows are not compared.
+    if (shifted) begin
+      $display("scan: scan_out moved, so the rows are not compared after the shift");
+      start_engine();
+      scan_active = 1'b0;
+      return;
+    end
+
+    // the registers hold whatever the window left, so the control side is reset first
+    scan_active = 1'b0;
+    ctrl_lock();
+    assert_ctrl_reset();
+    repeat (RESET_CYCLES) ctrl_step();
+    release_ctrl_reset();
+    repeat (RESET_EFFECT_CYCLES + 1) ctrl_step();
+    ctrl_unlock();
+    for (int row = 0; row < SCAN_ROWS; row++)
+      verify_row(table_number[row], index[row], 1'b0);
+    core_reset_pulse();
+  endtask
+
+  // resets act directly while test_mode is 1
+  task automatic test_mode_checks(bit do_core, bit do_ctrl);
+    logic [31:0] value;
+    test_mode = 1'b1;
+    repeat (2) ctrl_step();
+
+    if (do_core) begin
+      assert_core_reset();
+      for (int cycle = 1; cycle < RESET_EFFECT_CYCLES; cycle++) begin
+        core_step();
+        if (hdr_in_tready || hdr_out_tvalid)
+          fail($sformatf("test mode: core reset not in effect %0d clk_core cycles after rst_core_n fell", cycle));
+      end
+      repeat (RESET_CYCLES) ctrl_step();
+      release_core_reset();
+      wait_core_ready("test mode core reset");
+    end
+
+    if (do_ctrl) begin
+      host_read(REG_IDENTITY, value);
+      ctrl_step();
+      assert_ctrl_reset();
+      ctrl_step();
+      if (ctrl_ack || ctrl_rdata != 0)
+        fail($sformatf("test mode: control reset not in effect after one clk_ctrl cycle (ack %0d rdata %08x)",
+                       ctrl_ack, ctrl_rdata));
+      repeat (RESET_CYCLES - 1) ctrl_step();
+      release_ctrl_reset();
+      host_read(REG_IDENTITY, value);
+    end
+
+    // headers and commands as in functional mode
+    load_streams();
+    out_ready_mode = 2;
+    start_traffic();
+    repeat (40 + random_below(40)) ctrl_step();
+    verify_row(TABLE_CONTEXT, stream_index[random_below(STREAMS)], 1'b0);
+    stop_traffic();
+    check_counters();
+    test_mode = 1'b0;
+    repeat (2) ctrl_step();
   endtask
 
   // reset runs
@@ -1878,6 +2020,7 @@ module mre_engine_tb;
       full_zero_check();
       register_checks();
     end
+    test_mode_checks(do_core, do_ctrl);
     core_reset_pulse();
     traffic_tables = 1'b0;
     if (case_names != "")
@@ -1939,7 +2082,7 @@ module mre_engine_tb;
     core_edge = 0;
     ctrl_edge = 0;
     error_count = 0;
-    cam_depth = 8;
+    cam_depth = 0;
     core_reset_count = 0;
     ctrl_reset_count = 0;
     core_fall_edge = 0;
@@ -1948,6 +2091,7 @@ module mre_engine_tb;
     core_rise_time = -1.0;
     ctrl_fall_edge = 0;
     ctrl_rise_edge = 0;
+    scan_active = 1'b0;
     core_ready_known = 1'b0;
     core_flush_pending = 1'b1;
     staging_value = '0;
@@ -2067,6 +2211,7 @@ module mre_engine_tb;
         wait (!ctrl_busy);
         repeat (20) ctrl_step();
         register_checks();
+        scan_checks();
         $display("commands: %0d beside the headers, longest core acknowledge %0d clk_ctrl cycles over %0d accesses",
                  command_count, max_core_ack, core_accesses);
         $display("FIGURE command_ack_cycles %0d", max_core_ack);
