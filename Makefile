@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 CHECK_FLOORPLAN = openroad -python -exit -no_init scripts/check_floorplan.py
 
-.PHONY: image ci synth floorplan place cts route final timing-place check-floorplan check-floorplan-catches early clean-flow
+.PHONY: image ci synth floorplan place cts route final gds timing-place timing-cts timing-final check-scan-shift check-scan-shift-bad check-floorplan check-floorplan-catches early clean-flow
 
 ci:
 	python3 model/test_model.py
@@ -50,6 +50,19 @@ timing-final: final
 timing-place: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl MRE_REPORT_STAGE=3_place MRE_REPORT_MODE=func RUN_LOG_NAME_STEM=timing_place_func
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl MRE_REPORT_STAGE=3_place MRE_REPORT_MODE=shift RUN_LOG_NAME_STEM=timing_place_shift
+
+# scan shift through every chain of the final netlist
+SCAN_SHIFT = scripts/check_scan_shift.sh --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/3_scan_chains.txt
+
+check-scan-shift: final
+	$(SCAN_SHIFT) --work build/checks/scan_shift
+
+# A chain cut at its middle flop must show as a failure of that chain alone.
+check-scan-shift-bad: final
+	mkdir -p build/checks
+	! $(SCAN_SHIFT) --work build/checks/scan_shift_bad --break 3 > build/checks/scan_shift_bad.log 2>&1
+	grep -q "^FAIL chain 3:" build/checks/scan_shift_bad.log
+	! grep -q "^FAIL chain [^3]" build/checks/scan_shift_bad.log
 
 check-floorplan: place
 	$(CHECK_FLOORPLAN) --results $(RESULTS) --pin-order flow/pin_order.cfg --config flow/config.mk

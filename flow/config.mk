@@ -45,7 +45,19 @@ export PDN_TCL = $(MRE_ROOT)/flow/scripts/pdn.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(MRE_ROOT)/flow/scripts/scan_stitch.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(MRE_ROOT)/flow/scripts/clock_tree_pre.tcl
+export POST_CTS_TCL = $(MRE_ROOT)/flow/scripts/clock_tree_post.tcl
+export MRE_SDC_FILE = $(MRE_ROOT)/flow/constraints/mre_engine_func.sdc
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 5
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# final
+export PRE_FINAL_REPORT_TCL = $(MRE_ROOT)/flow/scripts/final_report_pre.tcl

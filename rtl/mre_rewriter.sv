@@ -71,12 +71,31 @@ module mre_rewriter (
   endfunction
 
   // end-around carry add, zero only when both inputs are zero
+  // The carries come from a cyclic prefix tree four levels deep, because a plain add with the
+  // carry wrapped around was mapped as a ripple of majority gates.
   function automatic logic [15:0] fold(input logic [31:0] pair);
-    logic [16:0] sum;
-    logic [15:0] sum_plus_one;
-    sum = {1'b0, pair[15:0]} + {1'b0, pair[31:16]};
-    sum_plus_one = pair[15:0] + pair[31:16] + 16'd1;
-    return sum[16] ? sum_plus_one[15:0] : sum[15:0];
+    logic [15:0] propagate;
+    logic [15:0] group_generate;
+    logic [15:0] group_propagate;
+    logic [15:0] next_generate;
+    logic [15:0] next_propagate;
+    propagate = pair[15:0] ^ pair[31:16];
+    group_generate = pair[15:0] & pair[31:16];
+    group_propagate = propagate;
+    for (int span = 1; span < 16; span *= 2) begin
+      for (int i = 0; i < 16; i++) begin
+        next_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[(i + 16 - span) % 16]);
+        next_propagate[i] = group_propagate[i] & group_propagate[(i + 16 - span) % 16];
+      end
+      group_generate = next_generate;
+      group_propagate = next_propagate;
+    end
+    return propagate ^ {group_generate[14:0], group_generate[15]};
+  endfunction
+
+  // fold(pair) is 0xffff exactly when the halves are complements or both 0xffff
+  function automatic logic fold_all_ones(input logic [31:0] pair);
+    return &(pair[15:0] ^ pair[31:16]) | &(pair[15:0] & pair[31:16]);
   endfunction
 
   function automatic logic [15:0] beat_word(input logic [511:0] data, input int first_byte);
@@ -112,6 +131,8 @@ module mre_rewriter (
   logic [8:0]        layout_middle;
   logic [8:0]        layout_late;
   logic [8:0]        layout_final;
+  logic [6:0]        udp_slot;
+  logic [6:0]        udp_slot_final;
   logic [127:0]      new_source;
   logic [127:0]      new_source_final;
   logic [15:0]       relay_port_late;
@@ -126,6 +147,7 @@ module mre_rewriter (
   logic [31:0]       udp_final_sum;
   logic [31:0]       ip_final_sum;
   logic [15:0]       udp_folded;
+  logic              udp_all_ones;
   logic [15:0]       udp_new;
   logic [15:0]       ip_new;
   logic              layout_ipv6;
@@ -228,14 +250,24 @@ module mre_rewriter (
     ip_source_sum_q <= ip_source_sum;
   end
 
-  // ports join in cycle 8, the peer port settles after the latch bypass
+  // checksum halfword of each udp offset, unless the next offset's peer port overwrites it
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      udp_slot[k] = layout_late[k] & !layout_late[k + 1];
+    end
+    udp_slot[6] = layout_late[6];
+  end
+
+  // ports join in cycle 8
+  // The peer port settles late, after the latch bypass, so it enters the last compress stage only.
   always_ff @(posedge stage_clk[6]) begin
-    udp_partial <= fold(reduce({192'b0, udp_source_sum_q, relay_port_late, own_peer_port}, 4));
+    udp_partial <= fold(reduce({192'b0, own_peer_port, udp_source_sum_q, relay_port_late}, 4));
     ip_partial <= fold(ip_source_sum_q);
     new_source_final <= new_source;
     relay_port_final <= relay_port_late;
     peer_port_final <= own_peer_port;
     layout_final <= layout_late;
+    udp_slot_final <= udp_slot;
   end
 
   assign udp_final_sum = reduce(destination_words, 9);
@@ -246,9 +278,10 @@ module mre_rewriter (
     ip_final_sum_q <= ip_final_sum;
   end
 
-  // a computed udp checksum of zero is sent as 0xffff
+  // a computed udp checksum of zero is sent as 0xffff, detected beside the add
   assign udp_folded = fold(udp_final_sum_q);
-  assign udp_new = ~udp_folded | {16{&udp_folded}};
+  assign udp_all_ones = fold_all_ones(udp_final_sum_q);
+  assign udp_new = ~udp_folded | {16{udp_all_ones}};
   assign ip_new = ~fold(ip_final_sum_q);
 
   // halfwords of bytes 8 to 51, written back at edge 11
@@ -285,6 +318,10 @@ module mre_rewriter (
         patch_enable[7 + 2 * k] = 1'b1;
         patch_data[7 + 2 * k] = swap(peer_port_final);
         patch_enable[9 + 2 * k] = !layout_keep;
+      end
+    end
+    for (int k = 0; k < 7; k++) begin
+      if (udp_slot_final[k]) begin
         patch_data[9 + 2 * k] = swap(udp_new);
       end
     end

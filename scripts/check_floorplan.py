@@ -333,6 +333,9 @@ def source(net):
     return None
 
 
+SYNCHRONIZER = re.compile(r"(^|\.)u_\w*sync\.")
+
+
 def check_scan(report, block):
     flops = [inst for inst in block.getInsts() if re.match(r"^(DFF|SDF)", inst.getMaster().getName())]
     plain = [inst.getName() for inst in flops
@@ -354,6 +357,7 @@ def check_scan(report, block):
         return
     reached = set()
     chains = 0
+    lengths = []
     for index in range(CHAINS):
         bterm = block.findBTerm(f"scan_in[{index}]")
         net = bterm.getNet() if bterm else None
@@ -361,6 +365,7 @@ def check_scan(report, block):
         while net is not None:
             if any(term.getName() == f"scan_out[{index}]" for term in net.getBTerms()):
                 chains += length > 0
+                lengths.append(length)
                 break
             loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()
                      and iterm.getMTerm().getName() in ("SI", "A", "D")
@@ -375,8 +380,15 @@ def check_scan(report, block):
             outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
             net = outputs[0].getNet() if outputs else None
     reached = {name for name in reached if block.findInst(name).getMaster().getName().startswith("SDFH")}
-    report.item("chains", chains == CHAINS and len(reached) == len(scan),
-                f"{chains} chains from scan_in to scan_out, {len(reached)} of {len(scan)} scan flops on them")
+
+    # synchronizer flops stay out of the chains, so that no chain passes through a first stage
+    off_chain = [inst.getName() for inst in scan if inst.getName() not in reached]
+    stray = [name for name in off_chain if not SYNCHRONIZER.search(name)]
+    report.item("chains", chains == CHAINS and not stray,
+                f"{chains} chains from scan_in to scan_out, {len(reached)} of {len(scan)} scan flops on them, "
+                f"{len(off_chain) - len(stray)} synchronizer flops off the chains, others off {stray[:3]}")
+    balanced = len(lengths) == CHAINS and min(lengths) > 0 and max(lengths) <= 1.1 * min(lengths)
+    report.item("chain balance", balanced, f"lengths {min(lengths, default=0)} to {max(lengths, default=0)}")
 
 
 def main():

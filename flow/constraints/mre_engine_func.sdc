@@ -34,6 +34,15 @@ set_output_delay {*}$core_outside -min 0 [get_ports {hdr_out_tdata* hdr_out_tuse
 set_input_delay {*}$core_outside -max 420 [get_ports hdr_out_tready]
 set_input_delay {*}$core_outside -min 0 [get_ports hdr_out_tready]
 
+# scan ports
+# The scan ports carry nothing in functional mode, where scan_en holds every flop on its D input.
+# One core period bounds the wire to the first and from the last flop of each chain, and hold is
+# left to the shift mode, which times these ports against the tester's clock.
+set_max_delay -ignore_clock_latency -from [get_ports scan_in*] 943
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay -ignore_clock_latency -to [get_ports scan_out*] 943
+set_false_path -hold -to [get_ports scan_out*]
+
 # control port
 set ctrl_outside [at_mean_arrival clk_ctrl]
 set_input_delay {*}$ctrl_outside -max 2000 [get_ports {ctrl_req ctrl_write ctrl_addr* ctrl_wdata*}]
