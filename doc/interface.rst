@@ -61,15 +61,15 @@ and when its queue is full ``hdr_in_tready`` stays low until an output transfer 
 
 The verdict word on ``hdr_out_tuser``:
 
-========  ============================================================
-Bits      Field
-========  ============================================================
-``1:0``   verdict: 0 forward, 1 drop, 2 punt (3 is never sent)
-``5:2``   reason (table below)
-``15:6``  stream index, or 0 when the key lookup did not hit
-``31:16`` IP packet length, as received
-``63:32`` arrival time, as received
-========  ============================================================
+=========  ============================================================
+Bits       Field
+=========  ============================================================
+``1:0``    verdict: 0 forward, 1 drop, 2 punt (3 is never sent)
+``5:2``    reason (table below)
+``15:6``   stream index, or 0 when the key lookup did not hit
+``31:16``  IP packet length, as received
+``63:32``  arrival time, as received
+=========  ============================================================
 
 A forwarded header is rewritten (see *Rewriting*). A dropped or punted header leaves with
 ``hdr_out_tdata`` exactly as received.
