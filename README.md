@@ -18,7 +18,7 @@ GDS, the full sign-off run and the two functional revisions are still open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock | 943 ps (1.06 GHz), SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | +2.3 ps at placement (ideal clocks), -19.0 ps after the clock tree and global route (TNS -43 ps) | [route_attempt](runs/route_attempt.rst) |
+| core clock | 943 ps (1.06 GHz), SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | +23.3 ps at placement with ideal clocks ([place_retimed](runs/place_retimed.rst)); before the retiming, -19.0 ps after the clock tree and global route (TNS -43 ps) | [route_attempt](runs/route_attempt.rst) |
 | hold | no negative slack at FF, 8 ps uncertainty | +4.5 ps after global route in func; shift misses up to 118 ps at the tree | [route_attempt](runs/route_attempt.rst) |
 | throughput | at least 530 Mpps | 530.2 Mpps | bench workload run |
 | latency | at most 14 cycles | 13 cycles | bench workload run |
@@ -36,9 +36,9 @@ GDS, the full sign-off run and the two functional revisions are still open.
 
 Bench, coverage and mutant figures come from `signoff run signoff/mre_engine.toml --only
 design,bench,coverage,mutants` on the RTL of commit e594ea5. Layout figures come from the run
-records in `runs/`, each of which names its commit. The layout figures predate the retiming of the
-checksum fold in commit e594ea5, which has not been placed yet. The picture above is the placement
-trial at CAM depth 8.
+records in `runs/`, each of which names its commit. Only the placement figure covers the retiming of
+the checksum fold in commit e594ea5; the clock-tree and routing figures predate it. The picture
+above is the placement trial at CAM depth 8.
 
 ## Building and testing
 
