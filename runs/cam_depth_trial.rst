@@ -15,6 +15,6 @@ CAM_DEPTH  Cells   Flip-flops   Clock gates  Area with macros (um2)
 
 Each entry costs about 760 cells (a 128-bit address register, its compare tree, the read mux and
 the write decode). The count nearest the planned 50,000 is that of CAM_DEPTH 4, so 4 is chosen.
-Throughput does not depend on the depth. The remaining 5,290 cells over the plan are mostly the
+Throughput does not depend on the depth. The remaining 5,290 cells over the planned size are mostly the
 media clocks (about 8,700 cells for eight 64-bit accumulators and the 16 by 32 multiplier) and the
 eight-entry header store (4,608 flip-flops), which the throughput and latency targets fix.
