@@ -24,7 +24,7 @@ CHECK_FLOORPLAN = openroad -python -exit -no_init scripts/check_floorplan.py
 ci:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
-	signoff run signoff/mre_engine.toml --only lock,design,bench,mutants
+	signoff run signoff/mre_engine.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) check-reset-x check-reset-x-bad
 	$(MAKE) check-floorplan check-floorplan-catches early
 

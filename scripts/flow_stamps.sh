@@ -19,7 +19,7 @@ shopt -s nullglob
 
 inputs() {
   case $1 in
-    synth) printf '%s\n' rtl/*.sv flow/constraints/*.sdc ;;
+    synth) printf '%s\n' rtl/*.sv flow/constraints/mre_engine_func.sdc ;;
     floorplan) printf '%s\n' flow/pin_order.cfg flow/scripts/floorplan_*.tcl flow/scripts/pin_place.tcl \
       flow/scripts/macro_place.tcl flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl ;;
     place) printf '%s\n' flow/scripts/scan_stitch.tcl ;;

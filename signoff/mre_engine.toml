@@ -57,11 +57,6 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 # The tester drives the resets in shift mode, where the synchronizers are bypassed.
-[[timing.port]]
-name = "rst_*"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"

@@ -21,13 +21,19 @@ set_input_delay {*}$tester -min 0 [get_ports scan_in*]
 set_output_delay {*}$tester -max 2000 [get_ports scan_out*]
 set_output_delay {*}$tester -min 0 [get_ports scan_out*]
 
-# functional ports and resets, driven and strobed by the tester
-set tester_inputs [get_ports {hdr_in_tdata* hdr_in_tuser* hdr_in_tvalid hdr_out_tready ctrl_req ctrl_write ctrl_addr* ctrl_wdata* rst_core_n rst_ctrl_n}]
+# functional ports, driven and strobed by the tester
+set tester_inputs [get_ports {hdr_in_tdata* hdr_in_tuser* hdr_in_tvalid hdr_out_tready ctrl_req ctrl_write ctrl_addr* ctrl_wdata*}]
 set tester_outputs [get_ports {hdr_in_tready hdr_out_tdata* hdr_out_tuser* hdr_out_tvalid ctrl_ack ctrl_rdata*}]
 set_input_delay {*}$tester -max 2000 $tester_inputs
 set_input_delay {*}$tester -min 0 $tester_inputs
 set_output_delay {*}$tester -max 2000 $tester_outputs
 set_output_delay {*}$tester -min 0 $tester_outputs
+
+# The resets stay asynchronous inputs in shift mode. The tester holds both released while it
+# shifts, and test_mode passes the ports around the synchronizers, whose own flops are outside
+# the chains, so their release needs no hold check. One core period still bounds the wire.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_ctrl_n}] 943
+set_false_path -hold -from [get_ports {rst_core_n rst_ctrl_n}]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

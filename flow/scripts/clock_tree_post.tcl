@@ -6,128 +6,432 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::block [ord::get_db_block]
 set ::dbu [$::block getDbUnitsPerMicron]
+set ::delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set ::delay_count 0
 
-proc clock_arrival_ps {pin_name corner} {
+# clock arrival at a pin, {slow ps fast ps}
+proc pin_arrival {pin_name} {
   sta::worst_slack_cmd max
-  set pin [get_pins $pin_name]
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [sta::time_sta_ui [dict get $arrivals clk_core $corner]]
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  set corners [lindex [dict values $arrivals] 0]
+  return [list [sta::time_sta_ui [dict get $corners slow]] [sta::time_sta_ui [dict get $corners fast]]]
 }
 
-proc instance_place {inst} {
-  lassign [$inst getLocation] x y
-  return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
 }
 
-# buffer outputs on the ungated clk_core tree, with their arrival now
-proc clock_taps {} {
+proc is_clock_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# the clock gate above a clock net, or free:PORT in the ungated part of the tree
+proc clock_branch {net} {
+  set start [$net getName]
+  if {[dict exists $::branch_of_net $start]} {
+    return [dict get $::branch_of_net $start]
+  }
+  set branch ""
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      set branch "free:[[lindex [$net getBTerms] 0] getName]"
+      break
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {[is_clock_gate $inst]} {
+      set branch [$inst getName]
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  dict set ::branch_of_net $start $branch
+  return $branch
+}
+
+proc clock_domain {branch} {
+  if {$branch eq ""} {
+    error "clock: a register clock pin traces to no port"
+  }
+  if {[string match free:* $branch]} {
+    return [string range $branch 5 end]
+  }
+  return [clock_domain [clock_branch [[[$::block findInst $branch] findITerm CLK] getNet]]]
+}
+
+# mean register arrival of each branch, {branch {slow fast count}}
+proc branch_means {} {
+  set ::branch_of_net [dict create]
+  set arrivals [dict create]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set branch [clock_branch [[$inst findITerm CLK] getNet]]
+      dict lappend arrivals $branch [list [sta::time_sta_ui [dict get $corners slow]] [sta::time_sta_ui [dict get $corners fast]]]
+    }
+  }
+  set means [dict create]
+  dict for {branch values} $arrivals {
+    set slow 0.0
+    set fast 0.0
+    foreach pair $values {
+      set slow [expr {$slow + [lindex $pair 0]}]
+      set fast [expr {$fast + [lindex $pair 1]}]
+    }
+    set count [llength $values]
+    dict set means $branch [list [expr {$slow / $count}] [expr {$fast / $count}] $count]
+  }
+  return $means
+}
+
+proc spread {means domain corner} {
+  set values {}
+  dict for {branch mean} $means {
+    if {[clock_domain $branch] eq $domain} {
+      lappend values [lindex $mean $corner]
+    }
+  }
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+# Delay chains are BUFx2 cells placed on the instance that they feed, for the detailed placer to
+# legalize. Each added cell goes next to the pin, so a chain can be shortened from the same end.
+proc delay_pin {iterm count} {
+  lassign [[$iterm getInst] getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$iterm getNet]
+    set name "clock_delay_[incr ::delay_count]"
+    set buffer [odb::dbInst_create $::block $::delay_master $name]
+    set output [odb::dbNet_create $::block "${name}_net"]
+    $output setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+  }
+}
+
+proc undelay_pin {iterm count} {
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$iterm getNet]
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match clock_delay_* [[$driver getInst] getName]]} break
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    $iterm disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    $iterm connect $input
+  }
+}
+
+proc chain_length {iterm} {
+  set length 0
+  set net [$iterm getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match clock_delay_* [[$driver getInst] getName]]} break
+    set buffer [$driver getInst]
+    incr length
+    set net [[$buffer findITerm A] getNet]
+  }
+  return $length
+}
+
+# Pins that delay every free register of a domain and nothing else: the input of each subtree
+# that holds free registers only, or a register's own clock pin where it hangs beside a gate.
+proc free_subtree {net} {
+  set registers 0
+  set gates 0
+  # dummy loads drive nothing
+  if {$net eq "NULL"} {
+    return [list 0 0]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst]} {
+      incr gates
+    } elseif {[is_clock_buffer $inst]} {
+      lassign [free_subtree [[$inst findITerm Y] getNet]] below_registers below_gates
+      incr registers $below_registers
+      incr gates $below_gates
+    } else {
+      incr registers
+    }
+  }
+  return [list $registers $gates]
+}
+
+proc free_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst]} continue
+    if {![is_clock_buffer $inst]} {
+      lappend points $iterm
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    lassign [free_subtree $output] registers gates
+    if {$gates == 0 && $registers > 0} {
+      lappend points [$inst findITerm A]
+    } elseif {$registers > 0} {
+      lappend points {*}[free_points $output]
+    }
+  }
+  return $points
+}
+
+proc branch_pins {branch} {
+  if {[string match free:* $branch]} {
+    return $::free_pins([string range $branch 5 end])
+  }
+  return [list [[$::block findInst $branch] findITerm CLK]]
+}
+
+# buffer outputs on the ungated part of a domain's tree, {net x y slow fast}
+proc clock_taps {port} {
   set taps {}
-  set pending [list [[$::block findBTerm clk_core] getNet]]
+  set pending [list [[$::block findBTerm $port] getNet]]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "A"} continue
       set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      if {![is_clock_buffer $inst]} continue
       set output [[$inst findITerm Y] getNet]
+      if {[string match clock_delay_* [$inst getName]]} {
+        lappend pending $output
+        continue
+      }
       # dummy loads drive nothing
       if {$output eq "NULL"} continue
-      lappend taps [list [$output getName] {*}[instance_place $inst] [clock_arrival_ps "[$inst getName]/Y" slow]]
+      lassign [$inst getLocation] x y
+      lappend taps [list [$output getName] [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}] {*}[pin_arrival "[$inst getName]/Y"]]
       lappend pending $output
     }
   }
   return $taps
 }
 
-proc choose_tap {taps place wanted wire_per_um} {
-  lassign $place x y
-  set best ""
-  set best_cost 1e9
-  foreach tap $taps {
-    lassign $tap name tap_x tap_y arrival
-    set cost [expr {abs($arrival + $wire_per_um * (abs($tap_x - $x) + abs($tap_y - $y)) - $wanted)}]
-    if {$cost < $best_cost} {
-      set best $tap
-      set best_cost $cost
-    }
-  }
-  return $best
+# Macro clock gates
+# Macro clock pins should lead the registers that drive them by about 30 ps, which takes most of
+# the macros' 50 ps hold off the data paths. Each gate is hung on the nearest tap that is early
+# enough, and a chain ahead of the gate makes up the rest once the branches are balanced. The
+# gates are hung first, because their wires load the taps that the branches hang from.
+set ::free_pins(clk_core) [free_points [[$::block findBTerm clk_core] getNet]]
+set ::free_pins(clk_ctrl) [free_points [[$::block findBTerm clk_ctrl] getNet]]
+puts "clock: free registers delayed at [llength $::free_pins(clk_core)] points on clk_core, [llength $::free_pins(clk_ctrl)] on clk_ctrl"
+set means [branch_means]
+foreach domain {clk_core clk_ctrl} {
+  puts [format "clock: %s before balancing, branch means spread %.1f ps slow, %.1f ps fast" \
+    $domain [spread $means $domain 0] [spread $means $domain 1]]
 }
-
-proc hang_gate {gate_name net_name} {
-  set clock_pin [[$::block findInst $gate_name] findITerm CLK]
-  set net [$::block findNet $net_name]
-  if {[$clock_pin getNet] eq $net} return
-  if {[$clock_pin getNet] ne "NULL"} {
-    $clock_pin disconnect
-  }
-  $clock_pin connect $net
-}
-
-# Macro clock pins should lead the registers that drive them by the macro lead (about 30 ps),
-# which takes most of the macros' 50 ps hold off the data paths. Each trial predicts the gate's
-# arrival from the tap, the distance and the gate's own delay as last measured, and every macro
-# keeps the best tap seen.
 set macro_lead 30.0
-set core_mean [mean_clock_arrival clk_core slow]
-set target [expr {$core_mean - $macro_lead}]
-set taps [clock_taps]
-puts [format "clock: %d taps on the clk_core tree, register mean %.1f ps, macro target %.1f ps" [llength $taps] $core_mean $target]
-set wire_per_um 0.1
-set gate_delays [dict create]
-set best [dict create]
-foreach entry $::mre_macro_gates {
-  dict set gate_delays [lindex $entry 0] 25.0
-  dict set best [lindex $entry 0] [list 1e9 {}]
+set latest 0.0
+dict for {branch mean} $means {
+  set latest [expr {max($latest, [lindex $mean 0])}]
 }
-foreach trial {1 2 3 4} {
-  set chosen [dict create]
-  foreach entry $::mre_macro_gates {
-    set gate_name [lindex $entry 0]
-    set place [instance_place [$::block findInst $gate_name]]
-    set tap [choose_tap $taps $place [expr {$target - [dict get $gate_delays $gate_name]}] $wire_per_um]
-    hang_gate $gate_name [lindex $tap 0]
-    dict set chosen $gate_name [list $tap [expr {abs([lindex $tap 1] - [lindex $place 0]) + abs([lindex $tap 2] - [lindex $place 1])}]]
-  }
-  estimate_parasitics -placement
-  set wire_delay 0.0
-  set wire_length 0.0
+set taps [clock_taps clk_core]
+set gate_delay [dict create]
+foreach entry $::mre_macro_gates {
+  # gate and wire, first guess at the slow corner
+  dict set gate_delay [lindex $entry 0] 40.0
+}
+foreach pass {1 2} {
   foreach entry $::mre_macro_gates {
     lassign $entry gate_name original macro_name
-    lassign [dict get $chosen $gate_name] tap distance
-    set macro_arrival [clock_arrival_ps "$macro_name/clk" slow]
-    set gate_arrival [clock_arrival_ps "$gate_name/CLK" slow]
-    dict set gate_delays $gate_name [expr {$macro_arrival - $gate_arrival}]
-    set wire_delay [expr {$wire_delay + $gate_arrival - [lindex $tap 3]}]
-    set wire_length [expr {$wire_length + $distance}]
-    set error [expr {abs($core_mean - $macro_arrival - $macro_lead)}]
-    if {$error < [lindex [dict get $best $gate_name] 0]} {
-      dict set best $gate_name [list $error [lindex $tap 0]]
+    set gate [$::block findInst $gate_name]
+    lassign [$gate getLocation] x y
+    set x [expr {double($x) / $::dbu}]
+    set y [expr {double($y) / $::dbu}]
+    set best ""
+    set best_distance 1e9
+    foreach tap $taps {
+      lassign $tap net tap_x tap_y slow fast
+      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      if {$slow + [dict get $gate_delay $gate_name] + 5.0 > $latest - $macro_lead} continue
+      if {$distance < $best_distance} {
+        set best $tap
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "clock: no tap early enough for $macro_name"
+    }
+    set clock_pin [$gate findITerm CLK]
+    if {[$clock_pin getNet] ne "NULL"} {
+      $clock_pin disconnect
+    }
+    $clock_pin connect [$::block findNet [lindex $best 0]]
+    dict set chosen $gate_name $best
+  }
+  estimate_parasitics -placement
+  foreach entry $::mre_macro_gates {
+    lassign $entry gate_name original macro_name
+    set tap_slow [lindex [dict get $chosen $gate_name] 3]
+    dict set gate_delay $gate_name [expr {[lindex [pin_arrival "$macro_name/clk"] 0] - $tap_slow}]
+  }
+}
+
+# Gated branches
+# The builder leaves the registers behind some clock gates 30 to 40 ps from the free ones, and
+# every such pair of branches costs hold buffers on the paths between them, scan paths included.
+# Each branch, and the free registers as one, is delayed by a chain ahead of its gate until its
+# mean arrival meets the latest branch's at both corners. Chains only add delay, so nothing has
+# to be moved. The control tree is held to the core tree's target too, because both carry the
+# tester's clock in shift mode, where their paths are timed against each other.
+set means [branch_means]
+set ::target_slow 0.0
+set ::target_fast 0.0
+dict for {branch mean} $means {
+  set ::target_slow [expr {max($::target_slow, [lindex $mean 0])}]
+  set ::target_fast [expr {max($::target_fast, [lindex $mean 1])}]
+}
+puts [format "clock: target %.1f ps slow, %.1f ps fast" $::target_slow $::target_fast]
+
+set ::stage_slow 17.0
+set ::stage_fast 9.5
+
+# Each pass moves every branch by whole stages, then measures the stage delay again on the branches
+# that moved. After the first pass a branch moves only when it is off by more than two thirds of a
+# stage, so that branches near the middle do not swing from one side of the target to the other.
+proc balance_branches {passes dead_band} {
+  set means [branch_means]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set moved {}
+    dict for {branch mean} $means {
+      set error [expr {(($::target_slow - [lindex $mean 0]) / $::stage_slow + ($::target_fast - [lindex $mean 1]) / $::stage_fast) / 2.0}]
+      if {abs($error) <= $dead_band} continue
+      set steps [expr {$error > 0 ? int(ceil($error - 0.5)) : -int(ceil(-$error - 0.5))}]
+      if {$steps == 0} continue
+      foreach iterm [branch_pins $branch] {
+        if {$steps > 0} {
+          delay_pin $iterm $steps
+        } else {
+          undelay_pin $iterm [expr {-$steps}]
+        }
+      }
+      lappend moved [list $branch $steps]
+    }
+    estimate_parasitics -placement
+    set previous $means
+    set means [branch_means]
+
+    set sum_slow 0.0
+    set sum_fast 0.0
+    set sum_steps 0
+    foreach item $moved {
+      lassign $item branch steps
+      if {![dict exists $means $branch]} continue
+      set sum_slow [expr {$sum_slow + [lindex [dict get $means $branch] 0] - [lindex [dict get $previous $branch] 0]}]
+      set sum_fast [expr {$sum_fast + [lindex [dict get $means $branch] 1] - [lindex [dict get $previous $branch] 1]}]
+      incr sum_steps $steps
+    }
+    if {$sum_steps > 0 && $sum_slow > 0 && $sum_fast > 0} {
+      set ::stage_slow [expr {$sum_slow / $sum_steps}]
+      set ::stage_fast [expr {$sum_fast / $sum_steps}]
+    }
+    puts [format "clock: pass %d moved %d branches, stage %.1f ps slow %.1f ps fast, spread core %.1f/%.1f ctrl %.1f/%.1f ps" \
+      $pass [llength $moved] $::stage_slow $::stage_fast [spread $means clk_core 0] [spread $means clk_core 1] \
+      [spread $means clk_ctrl 0] [spread $means clk_ctrl 1]]
+    if {![llength $moved]} break
+    set dead_band 0.67
+  }
+}
+
+balance_branches 3 0.5
+
+# macro chains
+set macro_slow [expr {$::target_slow - $macro_lead}]
+set macro_fast [expr {$::target_fast - $macro_lead}]
+foreach pass {1 2} {
+  foreach entry $::mre_macro_gates {
+    lassign $entry gate_name original macro_name
+    lassign [pin_arrival "$macro_name/clk"] slow fast
+    set steps [expr {round((($macro_slow - $slow) / $::stage_slow + ($macro_fast - $fast) / $::stage_fast) / 2.0)}]
+    set clock_pin [[$::block findInst $gate_name] findITerm CLK]
+    if {$steps > 0} {
+      delay_pin $clock_pin $steps
+    } elseif {$steps < 0} {
+      undelay_pin $clock_pin [expr {-$steps}]
     }
   }
-  set wire_per_um [expr {max(0.0, $wire_delay / max(1.0, $wire_length))}]
+  estimate_parasitics -placement
 }
-foreach entry $::mre_macro_gates {
-  set gate_name [lindex $entry 0]
-  hang_gate $gate_name [lindex [dict get $best $gate_name] 1]
+
+# the macro chains load the same taps, so the branches are checked once more
+balance_branches 1 0.67
+
+set means [branch_means]
+set chained 0
+dict for {branch mean} $means {
+  foreach iterm [branch_pins $branch] {
+    incr chained [chain_length $iterm]
+  }
+  puts [format "clock: branch %-64s %5d registers, slow %6.1f fast %6.1f ps" $branch [lindex $mean 2] [lindex $mean 0] [lindex $mean 1]]
 }
-estimate_parasitics -placement
+puts "clock: $chained delay cells in the branch chains"
 foreach entry $::mre_macro_gates {
   lassign $entry gate_name original macro_name
-  set arrival [clock_arrival_ps "$macro_name/clk" slow]
-  puts [format "clock: %-48s on %-28s slow %6.1f fast %6.1f ps, lead %5.1f ps" $macro_name \
-    [lindex [dict get $best $gate_name] 1] $arrival [clock_arrival_ps "$macro_name/clk" fast] [expr {$core_mean - $arrival}]]
+  lassign [pin_arrival "$macro_name/clk"] slow fast
+  puts [format "clock: %-44s on %-28s chain %2d, slow %6.1f fast %6.1f ps, lead %5.1f slow %5.1f fast" $macro_name \
+    [lindex [dict get $chosen $gate_name] 0] [chain_length [[$::block findInst $gate_name] findITerm CLK]] \
+    $slow $fast [expr {$::target_slow - $slow}] [expr {$::target_fast - $fast}]]
 }
-puts [format "clock: register mean slow %.1f fast %.1f ps" [mean_clock_arrival clk_core slow] [mean_clock_arrival clk_core fast]]
+foreach domain {clk_core clk_ctrl} {
+  puts [format "clock: %s after balancing, branch means spread %.1f ps slow, %.1f ps fast" \
+    $domain [spread $means $domain 0] [spread $means $domain 1]]
+}
+puts [format "clock: register mean slow %.1f fast %.1f ps, %d delay cells" \
+  [mean_clock_arrival clk_core slow] [mean_clock_arrival clk_core fast] [llength [get_cells clock_delay_*]]]
+detailed_placement
+global_connect
 
 # constraints against the built tree
 source $::env(MRE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Hold repair may use the kit's delay cells, which the platform bars with the other xp cells.
+# One of them replaces two or three buffers on a path that must gain 30 ps or more.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+
 # setup and hold repair at both corners
 repair_timing_helper
+
+# Synchronizer inputs
+# Both trees carry the tester's clock in shift mode, where the first stage of each synchronizer
+# captures a flop of the other domain up to 30 ps after it launches. The functional constraints
+# time the crossing without hold, so its inputs get two delay cells here, which the crossing's
+# bound of one core period easily allows.
+set sync_count 0
+foreach inst [get_cells -hierarchical *_sync.first_stage*] {
+  foreach pin_name {D SI} {
+    set pin [get_pins [get_full_name $inst]/$pin_name]
+    foreach step {1 2} {
+      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin -buffer_name sync_hold_
+      incr sync_count
+    }
+  }
+}
+puts "clock: $sync_count delay cells at the synchronizer inputs"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,0 +1,59 @@
+CHECK_THREADS ?= 4
+CHECK_UTILIZATION = openroad -python -exit -no_init scripts/check_utilization.py
+CHECK_CLOCK_LEAD = openroad -exit -no_init -threads $(CHECK_THREADS) scripts/check_clock_lead.tcl
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+
+SIGNOFF_CHECKS = check-scan-shift check-scan-shift-bad check-reset-x-netlist check-vt \
+	check-utilization check-utilization-bad check-clock-lead check-clock-lead-bad
+
+.PHONY: signoff signoff-record check-utilization check-utilization-bad check-clock-lead check-clock-lead-bad
+
+# full rebuild, sign-off run and own checks
+# Each check runs whatever the ones before it gave, and the summary lists every verdict.
+signoff:
+	$(MAKE) final
+	@mkdir -p $(CHECK_WORK)
+	@summary=$(CHECK_WORK)/signoff_summary.txt; : > $$summary; \
+	if signoff run signoff/mre_engine.toml; then echo "PASS signoff run" >> $$summary; \
+	else echo "FAIL signoff run" >> $$summary; fi; \
+	for check in $(SIGNOFF_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check RESET_X_NETLIST=$(RESULTS)/6_final.v VT_DESIGN=$(RESULTS)/6_final.v; \
+		then echo "PASS $$check" >> $$summary; else echo "FAIL $$check" >> $$summary; fi; \
+	done; \
+	echo "== signoff summary"; cat $$summary; \
+	! grep -q "^FAIL" $$summary
+
+# Only a run that changed the main figures is recorded, and runs/signoff.csv is then committed.
+signoff-record:
+	$(MAKE) final
+	signoff run signoff/mre_engine.toml --record
+
+# utilization of the L core at the start and after routing
+check-utilization:
+	$(CHECK_UTILIZATION) --start $(CHECK_RESULTS)/2_floorplan.odb --end $(CHECK_RESULTS)/6_final.odb
+
+# The case fills 74% of its L core and 62% of the box around it, so the end figure fails only
+# when the notch is taken off.
+check-utilization-bad:
+	mkdir -p $(CHECK_WORK)
+	! $(CHECK_UTILIZATION) --start tests/cases/utilization_overfull.def --end tests/cases/utilization_overfull.def \
+		--lef $(KIT_LEF)/asap7_tech_1x_201209.lef --lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+		> $(CHECK_WORK)/utilization_bad.log 2>&1
+	grep "^PASS\|^FAIL" $(CHECK_WORK)/utilization_bad.log
+	grep -q "^FAIL utilization start 73.8%" $(CHECK_WORK)/utilization_bad.log
+	grep -q "^FAIL utilization end 73.8%" $(CHECK_WORK)/utilization_bad.log
+
+# macro clock lead over the registers that feed each macro
+check-clock-lead:
+	mkdir -p $(CHECK_WORK)
+	MRE_LEAD_RESULTS=$(CHECK_RESULTS) $(CHECK_CLOCK_LEAD) > $(CHECK_WORK)/clock_lead.log 2>&1; status=$$?; \
+	grep "^stage\|^INFO\|^PASS\|^FAIL\|^macro lead\|^Error" $(CHECK_WORK)/clock_lead.log; exit $$status
+
+# The case hangs the clock gate of context bank 0 on a register leaf, so that bank must lag its
+# registers.
+check-clock-lead-bad:
+	mkdir -p $(CHECK_WORK)
+	! MRE_LEAD_RESULTS=$(CHECK_RESULTS) MRE_LEAD_CASE=tests/cases/lead_gate_on_leaf.tcl $(CHECK_CLOCK_LEAD) \
+		> $(CHECK_WORK)/clock_lead_bad.log 2>&1
+	grep "^case:\|^PASS\|^FAIL\|^Error" $(CHECK_WORK)/clock_lead_bad.log
+	grep -q '^FAIL macro_lead u_context\.g_bank\[0\]\.u_bank\.u_macro slow -' $(CHECK_WORK)/clock_lead_bad.log
