@@ -6,6 +6,7 @@ FLOW_VARIANT ?= base
 NUM_CORES = 8
 
 RESULTS = $(FLOW_WORK)/results/asap7/mre_engine/$(FLOW_VARIANT)
+SHIFT_HOLD_LOG = $(FLOW_WORK)/logs/asap7/mre_engine/$(FLOW_VARIANT)/4_2_shift_hold.log
 
 # DFFHQx4 has no scan twin, and the platform overwrites a list set in the design's own file.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -31,9 +32,19 @@ ci:
 # Each stage is redone when the content of its inputs changes, whatever the file dates say.
 STAMPS = scripts/flow_stamps.sh
 
-synth floorplan place cts route final:
+synth floorplan place route final:
 	$(STAMPS) check $@ $(FLOW_WORK) "$(DONT_USE) $(NUM_CORES)"
 	$(ORFS) $@
+	$(STAMPS) record $@ $(FLOW_WORK) "$(DONT_USE) $(NUM_CORES)"
+
+# The tree stage ends with a hold repair in shift mode, in a session of its own, which writes the
+# stage's database once.
+cts:
+	$(STAMPS) check $@ $(FLOW_WORK) "$(DONT_USE) $(NUM_CORES)"
+	$(ORFS) $@
+	grep -qs "^shift hold: written" $(SHIFT_HOLD_LOG) || \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_tree_shift.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	grep -q "^shift hold: written" $(SHIFT_HOLD_LOG)
 	$(STAMPS) record $@ $(FLOW_WORK) "$(DONT_USE) $(NUM_CORES)"
 
 gds: final
@@ -52,7 +63,7 @@ timing-place: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl MRE_REPORT_STAGE=3_place MRE_REPORT_MODE=shift RUN_LOG_NAME_STEM=timing_place_shift
 
 # scan shift through every chain of the final netlist
-SCAN_SHIFT = scripts/check_scan_shift.sh --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/3_scan_chains.txt
+SCAN_SHIFT = scripts/check_scan_shift.sh --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/4_scan_chains.txt
 
 check-scan-shift: final
 	$(SCAN_SHIFT) --work build/checks/scan_shift

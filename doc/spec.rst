@@ -521,13 +521,35 @@ Clocks
 ~~~~~~
 
 ``clk_core`` enters on the south edge below the centroid of the standard cells, which lies in the
-lower arm near the inner corner (the position is to be measured after the first placement).
-``clk_ctrl`` enters on the south edge beside the control port. The macros' views are typical only,
-so their 50 ps hold requirement applies at the fast corner too. The clock script therefore makes
-each macro clock pin arrive about 30 ps ahead of the registers that drive the macro inputs. The
-macro input paths can spare it, since a register to a macro pin needs little of 943 - 30 - 50 - 30 =
-833 ps, and the hold needed at the macro inputs drops to about 20 ps plus uncertainty. The hold
-buffers that remain are counted in the cell figures.
+lower arm near the inner corner. ``clk_ctrl`` enters on the south edge beside the control port.
+Each has its own tree of ``BUFx12_ASAP7_75t_L``, routed on M5 and above, built by the flow's
+tree builder and then finished by the project's own script in three steps.
+
+Gated branches are balanced first. The builder places each clock gate near the top of its own
+subtree and leaves the mean arrival of the registers behind different gates up to 68 ps apart at
+the slow corner. Every pair of branches that differ that much costs hold buffers on the paths
+between them, scan paths included. The script therefore delays each gated branch, and the free
+registers of each domain as one branch, by a chain of ``BUFx2_ASAP7_75t_L`` cells ahead of the
+gate until the branch's mean arrival meets the latest branch's at both corners. A chain stage is
+about 17 ps at the slow corner and 10 ps at the fast one, so a branch ends within about half a
+stage of the target. The control tree is held to the same target as the core tree, because both
+carry the tester's clock in ``shift`` mode.
+
+The macro clock gates come next. The macros' views are typical only, so their 50 ps hold
+requirement applies at the fast corner too. Each macro clock pin is therefore made to arrive about
+30 ps ahead of the registers that drive the macro inputs. The macro input paths can spare it,
+since a register to a macro pin needs little of 943 - 30 - 50 - 30 = 833 ps, and the hold needed
+at the macro inputs drops to about 20 ps plus uncertainty. The builder would treat a macro's gate
+as a leaf and put the macro behind the registers, so the gates are held out of the tree while it
+is built, hung on the nearest tap that is early enough, and finished with a delay chain. A macro
+clock pin loads its gate with 25 fF, which the ``ICGx2`` of the other gates drives with 165 ps of
+slew at the slow corner, so the macro gates are ``ICGx8DC_ASAP7_75t_L``.
+
+Hold is then repaired at both corners in ``func`` with the scan enable left free, so that the
+shift paths are repaired at the core period too, and once more in ``shift`` mode in a session of
+its own. The first stage of each two-flop synchronizer takes two ``HB4xp67`` delay cells on its
+inputs, because in ``shift`` mode it captures a flip-flop of the other tree, and the functional
+constraints time the crossing without hold.
 
 Power grid
 ~~~~~~~~~~

@@ -24,7 +24,7 @@ inputs() {
       flow/scripts/macro_place.tcl flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl ;;
     place) printf '%s\n' flow/scripts/scan_stitch.tcl ;;
     cts) printf '%s\n' flow/scripts/clock_tree_*.tcl ;;
-    route) printf '%s\n' flow/scripts/global_route_*.tcl ;;
+    route) printf '%s\n' flow/scripts/global_route_*.tcl flow/scripts/route_*.tcl ;;
     final) printf '%s\n' flow/scripts/final_*.tcl ;;
   esac | sort
 }
@@ -65,15 +65,26 @@ outputs() {
 digest=""
 now=$(date +%s)
 count=0
+changed=0
 for stage in "${stages[@]}"; do
   digest=$({ echo "$digest $salt"; settings "$stage"; inputs "$stage" | xargs -r cat; } | sha256sum | cut -c1-16)
   case $action in
     record)
+      # A stage is recorded with the inputs that its check saw, so that an edit made while it
+      # ran marks it changed.
       mkdir -p "$stamps"
-      echo "$digest" > "$stamps/$stage"
+      if [[ -f $stamps/$stage.next ]]; then
+        mv "$stamps/$stage.next" "$stamps/$stage"
+      else
+        echo "$digest" > "$stamps/$stage"
+      fi
       ;;
     check)
-      if [[ ! -f $stamps/$stage || $(cat "$stamps/$stage") != "$digest" ]]; then
+      mkdir -p "$stamps"
+      echo "$digest" > "$stamps/$stage.next"
+      if ((changed)); then
+        :
+      elif [[ ! -f $stamps/$stage || $(cat "$stamps/$stage") != "$digest" ]]; then
         echo "stamps: $stage inputs changed, its results and later ones are removed"
         later=0
         for other in "${stages[@]}"; do
@@ -83,15 +94,16 @@ for stage in "${stages[@]}"; do
             rm -f "$stamps/$other"
           fi
         done
-        break
+        changed=1
+      else
+        # Kept results get fresh dates in their original order, so that make takes them as newer
+        # than the checkout.
+        while read -r file; do
+          touch -d "@$now.$(printf %06d $count)" "$file"
+          count=$((count + 1))
+        done < <(outputs "$stage" | xargs -r ls -1tr --time-style=+ 2>/dev/null || true)
+        echo "stamps: $stage unchanged"
       fi
-      # Kept results get fresh dates in their original order, so that make takes them as newer
-      # than the checkout.
-      while read -r file; do
-        touch -d "@$now.$(printf %06d $count)" "$file"
-        count=$((count + 1))
-      done < <(outputs "$stage" | xargs -r ls -1tr --time-style=+ 2>/dev/null || true)
-      echo "stamps: $stage unchanged"
       ;;
   esac
   [[ $stage == "$target" ]] && break

@@ -404,6 +404,113 @@ puts [format "clock: register mean slow %.1f fast %.1f ps, %d delay cells" \
 detailed_placement
 global_connect
 
+# Scan order on the tree
+# Stitched after placement, a chain passes from one clock leaf to another at almost every flop,
+# and each link whose capture flop is clocked later than its launch flop then needs a hold
+# buffer. Each chain keeps its flops but takes them leaf by leaf: the leaves come in the order in
+# which the chain first reached them, and the flops of one leaf keep their order.
+proc scan_regroup {flops} {
+  set leaves [dict create]
+  foreach inst $flops {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set ordered {}
+  dict for {leaf members} $leaves {
+    lappend ordered {*}$members
+  }
+  return $ordered
+}
+
+proc scan_link {flops previous} {
+  foreach inst $flops {
+    set input [$inst findITerm SI]
+    $input disconnect
+    $input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  return $previous
+}
+
+proc scan_leaf_changes {flops} {
+  set changes 0
+  set last ""
+  foreach inst $flops {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {$leaf ne $last} {
+      incr changes
+    }
+    set last $leaf
+  }
+  return $changes
+}
+
+set chain_file [open $::env(RESULTS_DIR)/3_scan_chains.txt]
+set chain_members [dict create]
+set chain_header {}
+while {[gets $chain_file line] >= 0} {
+  if {[string match "#*" $line]} continue
+  if {[string match "chain *" $line]} {
+    lappend chain_header $line
+    continue
+  }
+  lassign [regexp -inline -all {\S+} $line] chain kind name
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "scan: $name of chain $chain is not in the database"
+  }
+  dict lappend chain_members $chain [list $kind $inst]
+}
+close $chain_file
+
+set report [open $::env(RESULTS_DIR)/4_scan_chains.txt w]
+puts $report "# written by flow/scripts/clock_tree_post.tcl from 3_scan_chains.txt"
+puts $report "# chain domain flops inversions"
+foreach line $chain_header {
+  puts $report $line
+}
+set changes_before 0
+set changes_after 0
+dict for {chain members} $chain_members {
+  # a lockup latch splits chain 15 into two parts, each regrouped alone
+  set parts {{}}
+  set latch ""
+  foreach member $members {
+    lassign $member kind inst
+    if {$kind eq "latch"} {
+      set latch $inst
+      lappend parts {}
+    } else {
+      lset parts end [concat [lindex $parts end] [list $inst]]
+    }
+  }
+  set previous [$::block findNet "scan_chain_${chain}_in"]
+  set listing {}
+  foreach part $parts index [lsearch -all $parts *] {
+    incr changes_before [scan_leaf_changes $part]
+    set ordered [scan_regroup $part]
+    incr changes_after [scan_leaf_changes $ordered]
+    set previous [scan_link $ordered $previous]
+    foreach inst $ordered {
+      lappend listing "$chain flop [$inst getName]"
+    }
+    if {$latch ne "" && $index == 0} {
+      set input [$latch findITerm D]
+      $input disconnect
+      $input connect $previous
+      set previous [[$latch findITerm Q] getNet]
+      lappend listing "$chain latch [$latch getName]"
+    }
+  }
+  set output [[$::block findInst "scan_out_buffer_$chain"] findITerm A]
+  $output disconnect
+  $output connect $previous
+  foreach line $listing {
+    puts $report $line
+  }
+}
+close $report
+puts "scan: chains regrouped by clock leaf, $changes_before leaf changes along the chains before, $changes_after after"
+
 # constraints against the built tree
 source $::env(MRE_SDC_FILE)
 set_propagated_clock [all_clocks]
