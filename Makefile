@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 CHECK_FLOORPLAN = openroad -python -exit -no_init scripts/check_floorplan.py
 
-.PHONY: image ci synth floorplan place cts route final gds timing-place timing-cts timing-final check-scan-shift check-scan-shift-bad check-floorplan check-floorplan-catches early clean-flow
+.PHONY: image congestion-image ci synth floorplan place cts route final gds timing-place timing-cts timing-final check-scan-shift check-scan-shift-bad check-floorplan check-floorplan-catches early clean-flow
 
 ci:
 	python3 model/test_model.py
@@ -99,3 +99,10 @@ image:
 	IMAGE_DB=$(RESULTS)/$(IMAGE_STAGE).odb IMAGE_OUT=$(RESULTS)/$(IMAGE_STAGE).png IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
 		QT_QPA_PLATFORM=offscreen openroad -no_init flow/scripts/layout_image.tcl
 	convert $(RESULTS)/$(IMAGE_STAGE).png -resize 700x -colors 16 $(RESULTS)/$(IMAGE_STAGE)_small.png
+
+# Estimated routing demand (RUDY) of the global-route database. Macros and the notch show as
+# full, because their blockages leave no capacity.
+congestion-image:
+	IMAGE_DB=$(RESULTS)/5_1_grt.odb IMAGE_OUT=$(RESULTS)/5_1_grt_rudy.png IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+		IMAGE_HEATMAP="Estimated Congestion (RUDY)" QT_QPA_PLATFORM=offscreen openroad -no_init flow/scripts/layout_image.tcl
+	convert $(RESULTS)/5_1_grt_rudy.png -resize 700x $(RESULTS)/5_1_grt_rudy_small.png

@@ -30,9 +30,78 @@ SDC             one file for each mode, ``func`` and ``shift``
 pin order       the order and layer of the pins along each edge
 ==============  ============================================================================
 
-The abstract describes a rectangle. Whether it leaves the notch free of obstructions is to be
-confirmed on the first abstract, and the chip floorplan must in any case let the descriptor memory
-sit inside the block's bounding box in the notch.
+The abstract describes the bounding rectangle and obstructs the notch on every layer (see below),
+so the chip floorplan must let the descriptor memory sit inside the block's bounding box in the
+notch by its own means.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the routed block into ``build/handoff/``, which is not kept in
+the repository. It reads the results of ``make final`` and does not run the flow itself, so a
+missing result stops it with the name of the file. The abstract and the timing models are written
+from ``6_final.odb`` by OpenROAD, each in a session of its own started through ORFS's ``run``
+target, and the session logs are kept in ``build/handoff/logs/``.
+
+=========  ==========================  ==========================================================
+View       File                        How it is made
+=========  ==========================  ==========================================================
+GDS        ``mre_engine.gds``          copy of ``6_final.gds``
+netlist    ``mre_engine.v``            copy of ``6_final.v``, which ORFS writes from the routed
+                                       database
+SPEF       ``mre_engine.spef``         copy of ``6_final.spef``
+SDC        ``mre_engine_func.sdc``,    copies of the files in ``flow/constraints/``
+           ``mre_engine_shift.sdc``
+pin order  ``mre_engine_pin_order.cfg`` copy of ``flow/pin_order.cfg``, the pin order that the
+                                       floorplan placed
+LEF        ``mre_engine.lef``          ``write_abstract_lef -bloat_occupied_layers`` on
+                                       ``6_final.odb`` (``flow/scripts/handoff_lef.tcl``)
+Liberty    ``mre_engine_slow.lib``,    ``write_timing_model`` on ``6_final.odb`` with
+           ``mre_engine_fast.lib``     ``6_final.spef`` and the ``func`` constraints, one session
+                                       for each corner (``flow/scripts/handoff_liberty.tcl``)
+=========  ==========================  ==========================================================
+
+Each timing model is written with only its own corner's Liberty loaded, which is the kit's LVT and
+SLVT cells at SS or FF and the two SRAM views. With both corners in one session the fast model
+would take the slow clock-to-output times. The constraints are read as in sign-off, with the clock
+tree taken as built, the clocks propagated and ``scan_en`` and ``test_mode`` held at 0. Their
+driving cells are left out, because ``write_timing_model`` adds the driving cell's delay at the
+clock ports to every arc. On the clock-tree database that moved the arcs by 28 ps on average and
+by 35 ps at most at SS. ``write_timing_model`` also sets the port delays, loads and derates aside,
+so the models carry no OCV and no SRAM derate, and the chip applies its own. The insertion delays
+of ``clk_core`` and ``clk_ctrl`` are in the models as minimum and maximum clock-tree paths. Only
+``func`` is modeled. ``scan_en``, ``test_mode`` and the ignored ``ctrl_addr[1:0]`` have no arcs,
+and the resets and ``scan_in`` have setup arcs only, from their maximum-delay bounds.
+
+The kit's technology LEF has no overlap layer, so the abstract describes the bounding rectangle.
+Each occupied layer, from the threshold-voltage layers to Pad, carries one obstruction over the
+whole rectangle, and the notch is therefore obstructed on every layer. The chip floorplan must
+make room for the descriptor memory in the notch by its own means.
+
+Both SDC files source ``/opt/signoff/sdc.tcl``, the sign-off tool's documented SDC helper, which
+counts the port delays from the mean clock arrival at the block's registers. A tool that reads
+them must have that file at that path and the routed block loaded with its parasitics, and should
+set ``::clock_tree_built`` to 1 first, so that the helper measures propagated clocks. The
+environment variable ``MRE_SCAN_FREE`` must be unset, because with it ``func`` leaves the two test
+inputs free, as the implementation flow needs.
+
+``HANDOFF_STAGE`` selects another stage of the results, and ``HANDOFF_PARASITICS=placement``
+estimates the parasitics from placement in place of the SPEF. The target has so far been run only
+on the clock-tree and global-route databases (``HANDOFF_STAGE=4_cts`` and ``5_1_grt``), so no view
+of the routed block has been built yet. Both runs gave the following contents.
+
+=======================================  ========================================
+Item                                     ``4_cts.odb`` and ``5_1_grt.odb``
+=======================================  ========================================
+LEF pins                                 1,261 signal pins (M4 and M6 on the west
+                                         and east edges, M5 and M7 on the south
+                                         edge), ``VDD`` and ``VSS`` on M9
+LEF obstructions                         14, each over the whole rectangle
+Liberty arcs, each corner                1,870 (627 clock to output, 629 setup,
+                                         610 hold, 4 clock-tree paths)
+``clk_core`` insertion, SS               371 to 516 ps (estimated parasitics)
+``clk_core`` insertion, FF               233 to 315 ps (estimated parasitics)
+=======================================  ========================================
 
 Size
 ----
