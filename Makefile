@@ -32,6 +32,14 @@ ci:
 # Each stage is redone when the content of its inputs changes, whatever the file dates say.
 STAMPS = scripts/flow_stamps.sh
 
+# Each stage asks for the one before it, so that a later stage never builds an earlier one
+# through the flow's own rules and skips a step that only this file runs.
+floorplan: synth
+place: floorplan
+cts: place
+route: cts
+final: route
+
 synth floorplan place route final:
 	$(STAMPS) check $@ $(FLOW_WORK) "$(DONT_USE) $(NUM_CORES)"
 	$(ORFS) $@

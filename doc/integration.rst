@@ -43,23 +43,23 @@ missing result stops it with the name of the file. The abstract and the timing m
 from ``6_final.odb`` by OpenROAD, each in a session of its own started through ORFS's ``run``
 target, and the session logs are kept in ``build/handoff/logs/``.
 
-=========  ==========================  ==========================================================
-View       File                        How it is made
-=========  ==========================  ==========================================================
-GDS        ``mre_engine.gds``          copy of ``6_final.gds``
-netlist    ``mre_engine.v``            copy of ``6_final.v``, which ORFS writes from the routed
-                                       database
-SPEF       ``mre_engine.spef``         copy of ``6_final.spef``
-SDC        ``mre_engine_func.sdc``,    copies of the files in ``flow/constraints/``
+=========  ============================  ==========================================================
+View       File                          How it is made
+=========  ============================  ==========================================================
+GDS        ``mre_engine.gds``            copy of ``6_final.gds``
+netlist    ``mre_engine.v``              copy of ``6_final.v``, which ORFS writes from the routed
+                                         database
+SPEF       ``mre_engine.spef``           copy of ``6_final.spef``
+SDC        ``mre_engine_func.sdc``,      copies of the files in ``flow/constraints/``
            ``mre_engine_shift.sdc``
-pin order  ``mre_engine_pin_order.cfg`` copy of ``flow/pin_order.cfg``, the pin order that the
-                                       floorplan placed
-LEF        ``mre_engine.lef``          ``write_abstract_lef -bloat_occupied_layers`` on
-                                       ``6_final.odb`` (``flow/scripts/handoff_lef.tcl``)
-Liberty    ``mre_engine_slow.lib``,    ``write_timing_model`` on ``6_final.odb`` with
-           ``mre_engine_fast.lib``     ``6_final.spef`` and the ``func`` constraints, one session
-                                       for each corner (``flow/scripts/handoff_liberty.tcl``)
-=========  ==========================  ==========================================================
+pin order  ``mre_engine_pin_order.cfg``  copy of ``flow/pin_order.cfg``, the pin order that the
+                                         floorplan placed
+LEF        ``mre_engine.lef``            ``write_abstract_lef -bloat_occupied_layers`` on
+                                         ``6_final.odb`` (``flow/scripts/handoff_lef.tcl``)
+Liberty    ``mre_engine_slow.lib``,      ``write_timing_model`` on ``6_final.odb`` with
+           ``mre_engine_fast.lib``       ``6_final.spef`` and the ``func`` constraints, one session
+                                         for each corner (``flow/scripts/handoff_liberty.tcl``)
+=========  ============================  ==========================================================
 
 Each timing model is written with only its own corner's Liberty loaded, which is the kit's LVT and
 SLVT cells at SS or FF and the two SRAM views. With both corners in one session the fast model
@@ -86,21 +86,19 @@ environment variable ``MRE_SCAN_FREE`` must be unset, because with it ``func`` l
 inputs free, as the implementation flow needs.
 
 ``HANDOFF_STAGE`` selects another stage of the results, and ``HANDOFF_PARASITICS=placement``
-estimates the parasitics from placement in place of the SPEF. The target has so far been run only
-on the clock-tree and global-route databases (``HANDOFF_STAGE=4_cts`` and ``5_1_grt``), so no view
-of the routed block has been built yet. Both runs gave the following contents.
+estimates the parasitics from placement in place of the SPEF. On the routed database of the first
+full pass, ``make handoff`` took 88 s and gave the following views.
 
 =======================================  ========================================
-Item                                     ``4_cts.odb`` and ``5_1_grt.odb``
+Item                                     first full pass
 =======================================  ========================================
+GDS                                      104 MB
 LEF pins                                 1,261 signal pins (M4 and M6 on the west
                                          and east edges, M5 and M7 on the south
                                          edge), ``VDD`` and ``VSS`` on M9
 LEF obstructions                         14, each over the whole rectangle
 Liberty arcs, each corner                1,870 (627 clock to output, 629 setup,
                                          610 hold, 4 clock-tree paths)
-``clk_core`` insertion, SS               371 to 516 ps (estimated parasitics)
-``clk_core`` insertion, FF               233 to 315 ps (estimated parasitics)
 =======================================  ========================================
 
 Size

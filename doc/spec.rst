@@ -607,30 +607,49 @@ Timing targets
 Timing is signed off at SS, 0.63 V, 100 C for setup and hold, and at FF, 0.77 V, 0 C for hold,
 each with 5% on-chip variation and with extracted parasitics.
 
-==========================  ================================================  ================
+==========================  ================================================  ====================
 Target                      Value                                             Result
-==========================  ================================================  ================
-``clk_core``                943 ps, setup uncertainty 30 ps, hold 8 ps        to be measured
-``clk_ctrl``                4.0 ns, setup uncertainty 120 ps, hold 8 ps       to be measured
-shift clocks                10 ns, setup uncertainty 120 ps, hold 8 ps        to be measured
-``hdr_in_*``                380 ps input and output delay, 533 ps left for     to be measured
+==========================  ================================================  ====================
+``clk_core``                943 ps, setup uncertainty 30 ps, hold 8 ps        setup -10.2 ps,
+                                                                              hold -11.9 ps
+``clk_ctrl``                4.0 ns, setup uncertainty 120 ps, hold 8 ps       met
+shift clocks                10 ns, setup uncertainty 120 ps, hold 8 ps        hold -49.5 ps
+``hdr_in_*``                380 ps input and output delay, 533 ps left for     within ``clk_core``
                             the path inside
-``hdr_out_*``               420 ps input and output delay, 493 ps left         to be measured
-``ctrl_*``                  2.0 ns input and output delay, 1,880 ps left       to be measured
-``scan_*`` in ``shift``     2.0 ns input and output delay                     to be measured
-port drivers and loads      ``BUFx4_ASAP7_75t_L``, 5 fF on the header ports,  \
+``hdr_out_*``               420 ps input and output delay, 493 ps left         within ``clk_core``
+``ctrl_*``                  2.0 ns input and output delay, 1,880 ps left       within ``clk_ctrl``
+``scan_*`` in ``shift``     2.0 ns input and output delay                     hold -49.5 ps
+port drivers and loads      ``BUFx4_ASAP7_75t_L``, 5 fF on the header ports,  held by the SDC
                             10 fF on control and test ports
-latency                     at most 14 cycles (``bench_latency_cycles``)      to be measured
-throughput                  at least 530 Mpps (``bench_mpps``)                to be measured
-SLVT cells                  at most 32% of cells, LVT unrestricted            to be measured
-utilization                 46% of the L within one point                     to be measured
-static IR drop              within 3% per rail                                to be measured
-routing layers              M1 to M7                                          to be measured
-cell count                  about 50,000                                      to be measured
-==========================  ================================================  ================
+latency                     at most 14 cycles (``bench_latency_cycles``)      13
+throughput                  at least 530 Mpps (``bench_mpps``)                530.2
+SLVT cells                  at most 32% of cells, LVT unrestricted            4.54%
+utilization                 46% of the L within one point                     45.9%
+static IR drop              within 3% per rail                                0.86%
+routing layers              M1 to M7                                          M2 to M7
+cell count                  about 50,000                                      55,064 synthesized,
+                                                                              62,960 placed
+==========================  ================================================  ====================
+
+Results are those of the first full pass, whose run record is in ``runs/``, and the design is
+not signed off. The port budgets have no slack of their own, so their paths count with their
+clock's result. For ``clk_ctrl``, "met" is the flow's own report on the final SPEF (setup
++1,524 ps, hold +3.3 ps at the fast corner), since sign-off gives one figure for each mode.
 
 Every port except ``hdr_out_tready`` is registered at the edge with no logic between the pin and
 the flip-flop.
+
+The engine is a single flat level, so its own timing is the whole timing. There is no hierarchy
+to time flat and no partition budget to check.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e594ea5, the last commit that changed ``rtl/``. The first full pass
+to GDS and sign-off was built from it and called for no further change. A later change to the RTL
+needs a reason from a report, a review finding or a failing test, and is named in the run record
+that follows it. The two revisions in the next section are applied as patches to a copy, so the
+frozen RTL keeps building the base database.
 
 Revisions
 ---------

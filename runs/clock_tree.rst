@@ -46,22 +46,22 @@ take two ``HB4xp67`` cells, and ``flow/scripts/clock_tree_shift.tcl`` repairs ho
 Results
 -------
 
-=============================  ===============  ===============  ===============
-Figure                         Route attempt    Balanced         Regrouped
-=============================  ===============  ===============  ===============
-RTL, scripts                   633ed02          e594ea5, ba80229 e594ea5, 5b45d81
-branch spread slow/fast (ps)   72 (slow)        26.6 / 13.3      26.6 / 13.3
-hold buffers at the tree       10,354           5,822            2,342
-delay cells in chains          0                504              504
-shift hold buffers             none             none             56
-setup WNS at global route      -19.0            -5.2             -4.7
-setup TNS at global route      -43.0            -5.2             -4.7
-hold WNS at global route       +4.5             +4.75            +4.96
-hold buffers at global route   974              514              330
-instances at global route      n/m              74,626           71,058
-standard-cell area (um2)       n/m              10,168           9,811
-global-route overflow          0                0                0
-=============================  ===============  ===============  ===============
+=============================  =================  =================  =================
+Figure                         Route attempt      Balanced           Regrouped
+=============================  =================  =================  =================
+RTL, scripts                   633ed02            e594ea5, ba80229   e594ea5, 5b45d81
+branch spread slow/fast (ps)   72 (slow)          26.6 / 13.3        26.6 / 13.3
+hold buffers at the tree       10,354             5,822              2,342
+delay cells in chains          0                  504                504
+shift hold buffers             none               none               56
+setup WNS at global route      -19.0              -5.2               -4.7
+setup TNS at global route      -43.0              -5.2               -4.7
+hold WNS at global route       +4.5               +4.75              +4.96
+hold buffers at global route   974                514                330
+instances at global route      n/m                74,626             71,058
+standard-cell area (um2)       n/m                10,168             9,811
+global-route overflow          0                  0                  0
+=============================  =================  =================  =================
 
 Slacks are the flow's own, ``func`` with the scan enable left free, at the slow corner for setup
 and the fast corner for hold, with global-route parasitics. The branch spread is the difference

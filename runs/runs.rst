@@ -3,7 +3,9 @@ Runs
 
 One row per run that decided something. Times are wall clock on 8 threads. WNS and TNS are setup
 at the slow corner in ``func``, hold is the worst hold at the fast corner, all in ps. Area is the
-standard-cell area without fill, taps and macros (n/m: not measured).
+standard-cell area without fill, taps and macros (n/m: not measured). Rows up to global routing
+give the flow's own slacks; the first pass gives sign-off's, whose worst hold in ``shift`` was
+-49.5 ps.
 
 =================  ================  =========  ======  ====  ======  ========  =====  ==========  ================
 Run                RTL commit        Stage      WNS     TNS   Hold    Overflow  DRC    Area (um2)  Record
@@ -11,8 +13,13 @@ Run                RTL commit        Stage      WNS     TNS   Hold    Overflow  
 place_trial        9c8632d           placement  +12.8   0     -11.0   n/a       n/a    9,406       `place_trial`_
 route_attempt      633ed02           glob. rt.  -19.0   -43   +4.5    0         n/a    n/m         `route_attempt`_
 place_retimed      e594ea5           placement  +23.3   0     -9.6    n/a       n/a    n/m         `place_retimed`_
+tree_balanced      e594ea5           glob. rt.  -5.2    -5    +4.8    0         n/a    10,168      `clock_tree`_
+tree_regrouped     e594ea5           glob. rt.  -4.7    -5    +5.0    0         n/a    9,811       `clock_tree`_
+first_pass         e594ea5           sign-off   -10.2   -22   -11.4   0         0      9,575       `first_pass`_
 =================  ================  =========  ======  ====  ======  ========  =====  ==========  ================
 
 .. _place_trial: place_trial.rst
 .. _route_attempt: route_attempt.rst
 .. _place_retimed: place_retimed.rst
+.. _clock_tree: clock_tree.rst
+.. _first_pass: first_pass.rst

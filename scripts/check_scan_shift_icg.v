@@ -14,3 +14,21 @@ module ICGx2_ASAP7_75t_L (
   assign GCLK = CLK & enable;
 
 endmodule
+
+
+// the macro clock gates, the same function at a larger drive
+module ICGx8DC_ASAP7_75t_L (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  ICGx2_ASAP7_75t_L gate (
+    .CLK  (CLK),
+    .ENA  (ENA),
+    .SE   (SE),
+    .GCLK (GCLK)
+  );
+
+endmodule

@@ -24,7 +24,7 @@ inputs() {
       flow/scripts/macro_place.tcl flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl ;;
     place) printf '%s\n' flow/scripts/scan_stitch.tcl ;;
     cts) printf '%s\n' flow/scripts/clock_tree_*.tcl ;;
-    route) printf '%s\n' flow/scripts/global_route_*.tcl flow/scripts/route_*.tcl ;;
+    route) printf '%s\n' flow/scripts/global_route_*.tcl ;;
     final) printf '%s\n' flow/scripts/final_*.tcl ;;
   esac | sort
 }

@@ -11,15 +11,19 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 read_sdc [file join [file dirname $::env(MRE_SDC_FILE)] mre_engine_shift.sdc]
 set_propagated_clock [all_clocks]
+# OpenSTA passes no clock edge through a gate whose SE is held at 1, which would leave every gated
+# register untimed here. With scan_en free, those registers are timed, and both the scan and the
+# functional inputs of each flip-flop get their hold repaired.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
-# The margin covers the change from placement parasitics to extracted ones, since nothing after
-# this step sees shift mode.
+# Nothing after this step sees shift mode, so the margin is twice the flow's. On the first full
+# pass, functional hold lost 17 ps from global route to sign-off extraction.
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose

@@ -9,36 +9,44 @@ returns the header with a forward, drop or punt verdict, one header every two cy
 statistics. The block is built flat in ASAP7 with eleven SRAM macros on an L-shaped outline, and the
 chip places 16 copies.
 
-![placed layout](runs/images/place_trial.png)
+![routed layout](runs/images/first_pass.png)
 
-The design is not signed off. It has been placed and globally routed at 943 ps. Detailed routing,
-GDS, the full sign-off run and the two functional revisions are still open.
+The design is not signed off. The first full pass reached a routed GDS with no router or DRC
+violation and passed 25 of the sign-off checks, but missed setup by 10.2 ps and hold by up to
+49.5 ps, and failed clock-pin slew and signal slew. Each miss stands in `signoff/pending`. The
+two functional revisions are still open. The RTL is frozen at commit e594ea5.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock | 943 ps (1.06 GHz), SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | +23.3 ps at placement with ideal clocks ([place_retimed](runs/place_retimed.rst)); before the retiming, -19.0 ps after the clock tree and global route (TNS -43 ps) | [route_attempt](runs/route_attempt.rst) |
-| hold | no negative slack at FF, 8 ps uncertainty | +4.5 ps after global route in func; shift misses up to 118 ps at the tree | [route_attempt](runs/route_attempt.rst) |
+| core clock | 943 ps (1.06 GHz), SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | -10.2 ps setup at SS on 4 endpoints (TNS -22 ps) | [first_pass](runs/first_pass.rst) |
+| hold in func | no negative slack at SS, TT and FF, 8 ps uncertainty | -11.9 ps at SS, -9.7 ps at TT, -11.4 ps at FF | [first_pass](runs/first_pass.rst) |
+| shift mode | 100 MHz, hold at every corner | setup met, hold -49.5 ps at SS, -32.7 ps at FF | [first_pass](runs/first_pass.rst) |
+| control clock | 250 MHz, 120 ps setup uncertainty | met | [first_pass](runs/first_pass.rst) |
+| clock-pin slew | at most 60 ps at TT (sign-off) | 80.7 ps on 29 control pins | [first_pass](runs/first_pass.rst) |
+| port-register skew | within 30 ps or 5% of the mean (sign-off) | 33 ps, passes | [first_pass](runs/first_pass.rst) |
 | throughput | at least 530 Mpps | 530.2 Mpps | bench workload run |
 | latency | at most 14 cycles | 13 cycles | bench workload run |
 | command acknowledge | at most 16 clk_ctrl cycles (interface) | 10 cycles | bench commands run |
-| size | about 50,000 cells, CAM depth 4 to 16 | 55,290 at depth 4 (chosen), 57,444 at 8, 63,527 at 16 | [cam_depth_trial](runs/cam_depth_trial.rst) |
-| SLVT share | at most 32% of cells | 4.8% after global route (3,423 of 71,083 cells without taps and macros) | [route_attempt](runs/route_attempt.rst) |
-| start utilization | 46% of the L core | 45.93% | [route_attempt](runs/route_attempt.rst) |
-| outline | 1.2 to 1 box, notch 40% W by 45% H | 311.04 by 259.20 um | [route_attempt](runs/route_attempt.rst) |
-| scan | 16 chains, balanced within 10% | 731 to 732 flip-flops a chain, shift simulation passes after the tree | [route_attempt](runs/route_attempt.rst) |
-| signal layers | M1 to M7 | global route uses M2 to M7, overflow 0 | [route_attempt](runs/route_attempt.rst) |
-| static IR drop | at most 3% per rail | not measured | |
-| DRC, LVS | no error beyond a stock block's | not measured (no GDS yet) | |
+| size | about 50,000 cells, CAM depth 4 to 16 | 55,064 synthesized at depth 4, 62,960 placed and routed | [first_pass](runs/first_pass.rst) |
+| SLVT share | at most 32% of cells | 4.54% (2,860 of 62,960) | [first_pass](runs/first_pass.rst) |
+| utilization | 46% of the L core at the start | 45.9% at the start, 47.6% at the end | [first_pass](runs/first_pass.rst) |
+| outline | 1.2 to 1 box, notch 40% W by 45% H | 311.04 by 259.20 um, notch from (186.6, 142.6) | [first_pass](runs/first_pass.rst) |
+| scan | 16 chains, balanced within 10% | 731 to 732 flip-flops a chain, shift simulation passes on the final netlist | [first_pass](runs/first_pass.rst) |
+| signal layers | M1 to M7 | M2 to M7, 0 router violations | [first_pass](runs/first_pass.rst) |
+| static IR drop | at most 3% per rail | 0.86% (6.0 mV), power 27.9 mW (estimate) | [first_pass](runs/first_pass.rst) |
+| DRC, LVS | no error beyond a stock block's | DRC 0 judged violations, LVS passes (traced, no deck) | [first_pass](runs/first_pass.rst) |
+| macro clock lead | about 30 ps | 17 to 61 ps at SS, 17 to 36 ps at FF; 8 of 11 over the 45 ps bar | [first_pass](runs/first_pass.rst) |
 | RTL coverage | 90% of lines and branches | 99.7% lines, 99.4% branches | signoff coverage |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 | signoff mutants |
 
-Bench, coverage and mutant figures come from `signoff run signoff/mre_engine.toml --only
-design,bench,coverage,mutants` on the RTL of commit e594ea5. Layout figures come from the run
-records in `runs/`, each of which names its commit. Only the placement figure covers the retiming of
-the checksum fold in commit e594ea5; the clock-tree and routing figures predate it. The picture
-above is the placement trial at CAM depth 8.
+Layout and sign-off figures come from the first full pass, `signoff run signoff/mre_engine.toml
+--record` on the routed database of RTL e594ea5 and the flow scripts of commit 5b45d81, recorded
+in `runs/signoff.csv`. The flow has changed since in one place, the shift-mode hold repair after
+the clock tree, which that run showed to leave the gated registers untimed; the change has not
+yet been routed. Bench, coverage and mutant figures come from the same run. The engine is one
+flat level, so there is no hierarchy to time flat.
 
 ## Building and testing
 
@@ -47,11 +55,22 @@ result), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its built
 Verilator, Icarus Verilog, KLayout and Python 3. The ASAP7 kit comes with the flow.
 
 The test command is `make ci` (CI runs it through `.ci/run`, which installs the Debian packages it
-uses). It runs `signoff run signoff/mre_engine.toml --only lock,design,bench,mutants`, the flow
-through placement, the floorplan check and its bad case, and `signoff run --early` on the placed
-database. The flow stages are `make synth`, `make floorplan`, `make place`, `make cts`, `make route` and
-`make final`, with results under `build/flow`. Each stage is redone when the content of its
-inputs changes. `make image` draws the layout picture of a stage.
+uses). It runs `signoff run signoff/mre_engine.toml --only lock,design,bench,coverage,mutants`, the
+flow through placement, the four-state reset check, the floorplan check and their bad cases, and
+`signoff run --early` on the placed database.
+
+The flow stages are `make synth`, `make floorplan`, `make place`, `make cts`, `make route` and `make
+final`, with results under `build/flow`. Each stage is redone when the content of its inputs
+changes, whatever the file dates say. `make handoff` writes the views for chip integration (GDS,
+LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode and pin order) into `build/handoff`. `make
+image` and `make congestion-image` draw the pictures of the run records.
+
+`make signoff` rebuilds everything from a clean checkout to GDS, runs the whole `signoff run
+signoff/mre_engine.toml` and then the project's own checks, each with its bad case: the scan shift
+simulation through every chain of the final netlist, the four-state reset simulation of the final
+netlist, the SLVT share, the utilization of the L core at the start and the end, and the macro
+clock lead with the insertion delay. `signoff` checks the port-register skew itself. Only
+SIGNOFF PASS with every own check passing is signed off.
 
 | Path | Contents |
 |---|---|
@@ -59,7 +78,7 @@ inputs changes. `make image` draws the layout picture of a stage.
 | `tb/` | the self-checking testbench and the SRAM simulation models |
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `flow/` | flow settings, constraints by mode, floorplan, pin order, power grid and scan scripts |
-| `scripts/`, `mk/` | the project's own checks (floorplan, four-state reset, SLVT share) |
+| `scripts/`, `mk/` | the project's own checks (floorplan, four-state reset, SLVT share, scan shift, utilization, macro clock lead) |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
