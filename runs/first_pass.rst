@@ -124,6 +124,6 @@ The flow of commit 8995111, with the shift repair timing the gated registers, wa
 from the clock tree on the same placement. The shift repair found 1,309 endpoints below its
 10 ps margin (worst -45.5 ps) and inserted 1,495 buffers. Global routing then gave overflow 0,
 setup WNS -4.8 ps, hold +5.04 ps and 126 more hold buffers, with 72,298 instances. Detailed
-routing went from 25,833 violations after its first iteration to 4 after its seventh, where it
+routing went from 25,833 violations after its first iteration to 4 after its sixth, where it
 stayed for several more; it had not finished when this record was written, so the second pass
 has no GDS or sign-off figures yet.
