@@ -120,10 +120,31 @@ fault is listed.
 Second pass
 -----------
 
-The flow of commit 8995111, with the shift repair timing the gated registers, was started again
-from the clock tree on the same placement. The shift repair found 1,309 endpoints below its
-10 ps margin (worst -45.5 ps) and inserted 1,495 buffers. Global routing then gave overflow 0,
-setup WNS -4.8 ps, hold +5.04 ps and 126 more hold buffers, with 72,298 instances. Detailed
-routing went from 25,833 violations after its first iteration to 4 after its sixth, where it
-stayed for several more; it had not finished when this record was written, so the second pass
-has no GDS or sign-off figures yet.
+The flow of commit 8995111, with the shift repair timing the gated registers, was run again from
+the clock tree on the same placement and signed off with ``--record`` (the figures now in
+``runs/signoff.csv``). The shift repair found 1,309 endpoints below its 10 ps margin (worst -45.5
+ps) and inserted 1,495 buffers. Global routing gave overflow 0, setup WNS -4.8 ps, hold +5.04 ps
+and 126 more hold buffers. Detailed routing took 9,157 s and ended with 0 violations. The verdict
+was SIGNOFF OPEN: 25 checks passed, and ``slack``, ``clocks`` and ``electrical`` failed only
+items that ``signoff/pending`` lists.
+
+======  ======  ===================  ===================  ===================  ==================
+Mode    Corner  Setup, first (ps)    Setup, second (ps)   Hold, first (ps)     Hold, second (ps)
+======  ======  ===================  ===================  ===================  ==================
+func    SS      -10.2                -12.2                -11.9                -8.5
+func    TT      +158.3               +165.6               -9.7                 -4.5
+func    FF      +218.2               +222.8               -11.4                -5.6
+shift   SS      +165.5               +90.1                -49.5                -8.5
+shift   TT      +399.5               +347.9               -38.4                -4.5
+shift   FF      +498.1               +464.5               -32.7                -5.6
+======  ======  ===================  ===================  ===================  ==================
+
+The shift misses fell from 195 to 333 endpoints to 2 to 13, and the worst of them is now the
+functional path from the ingress beat register to ``u_rewriter.ip_checksum_inverted``, the same
+as in ``func``. The second pass has 64,200 cells (4.45% SLVT), 9,708 um2 of cell area, 47.9% of the
+L core at the end, 711,440 um of wire, 0 judged DRC violations, LVS passing, 0.86% IR drop and
+27.9 mW. Clock-pin slew is 81.5 ps on 16 control pins, and 37 to 60 pins exceed the signal slew
+limit, up to 371 ps. The scan shift simulation, the four-state reset simulation, the SLVT share and
+utilization passed on its netlist; the macro clock lead failed for 8 of 11 macros (48 to 61 ps at
+the slow corner). The remaining misses need a repair on the routed database, which the flow does
+not have yet.

@@ -5,7 +5,7 @@ One row per run that decided something. Times are wall clock on 8 threads. WNS a
 at the slow corner in ``func``, hold is the worst hold at the fast corner, all in ps. Area is the
 standard-cell area without fill, taps and macros (n/m: not measured). Rows up to global routing
 give the flow's own slacks; the first pass gives sign-off's, whose worst hold in ``shift`` was
--49.5 ps.
+-49.5 ps in the first pass and -8.5 ps in the second.
 
 =================  ================  =========  ======  ====  ======  ========  =====  ==========  ================
 Run                RTL commit        Stage      WNS     TNS   Hold    Overflow  DRC    Area (um2)  Record
@@ -16,6 +16,7 @@ place_retimed      e594ea5           placement  +23.3   0     -9.6    n/a       
 tree_balanced      e594ea5           glob. rt.  -5.2    -5    +4.8    0         n/a    10,168      `clock_tree`_
 tree_regrouped     e594ea5           glob. rt.  -4.7    -5    +5.0    0         n/a    9,811       `clock_tree`_
 first_pass         e594ea5           sign-off   -10.2   -22   -11.4   0         0      9,575       `first_pass`_
+second_pass        e594ea5           sign-off   -12.2   -24   -5.6    0         0      9,708       `first_pass`_
 =================  ================  =========  ======  ====  ======  ========  =====  ==========  ================
 
 .. _place_trial: place_trial.rst
