@@ -79,9 +79,12 @@ if {$step eq "func"} {
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
   # Clock pin slew
-  # The limit is 60 ps at the typical corner, about 67 ps at the slow one. A few tree nets hang
-  # registers 60 um or more from their driver, and those pins reached 81.5 ps at the typical
-  # corner. Each such net gets a buffer at the centroid of its far half of loads.
+  # The limit is 60 ps at the typical corner, about 67 ps at the slow one. Two kinds of tree net
+  # break it after routing. A trunk net that drives leaf buffers also drives a few registers
+  # directly over its long wire (u_ctrl_regs.cmd_wdata[88] reached 135.8 ps at the typical corner
+  # on the third pass), so those registers get a leaf buffer of their own at their centroid, one
+  # stage down like their neighbours. A leaf net with registers 60 um or more from its driver gets
+  # a buffer at the centroid of its far half of loads.
   set split_master BUFx12_ASAP7_75t_L
   set split_slew 55.0
   set slow_nets [dict create]
@@ -90,45 +93,70 @@ if {$step eq "func"} {
       dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
     }
   }
+  proc tree_cell {iterm} {
+    return [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]
+  }
   set split_count 0
   foreach net_name [dict keys $slow_nets] {
     set net [$block findNet $net_name]
     set driver ""
     set loads {}
+    set sinks {}
+    set trunk 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
       } else {
         lappend loads $iterm
+        if {[tree_cell $iterm]} {
+          if {[string match clkbuf* [[$iterm getInst] getName]]} {
+            set trunk 1
+          }
+        } else {
+          lappend sinks $iterm
+        }
       }
     }
-    if {$driver eq "" || [llength $loads] < 2} {
-      puts "repair: clock net $net_name has no driver or one load, left as it is"
+    if {$driver eq "" || [llength $loads] < 2 || [llength $sinks] == 0} {
+      puts "repair: clock net $net_name has no driver, one load or no register, left as it is"
       continue
     }
     lassign [[$driver getInst] getLocation] driver_x driver_y
-    set farthest 0
-    foreach iterm $loads {
-      lassign [[$iterm getInst] getLocation] x y
-      set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+    if {$trunk} {
+      set moved $sinks
+    } else {
+      set farthest 0
+      foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+      }
+      set moved {}
+      foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $farthest / 2} {
+          lappend moved $iterm
+        }
+      }
+    }
+    set sta_pins [dict create]
+    foreach pin [get_pins -of_objects [get_nets $net_name]] {
+      dict set sta_pins [sta::sta_to_db_pin $pin] $pin
     }
     set far_pins {}
     set sum_x 0.0
     set sum_y 0.0
-    foreach iterm $loads {
+    foreach iterm $moved {
       lassign [[$iterm getInst] getLocation] x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) > $farthest / 2} {
-        lappend far_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
+      lappend far_pins [dict get $sta_pins $iterm]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
     }
     set count [llength $far_pins]
     set location [list [expr {$sum_x / $count / $::dbu}] [expr {$sum_y / $count / $::dbu}]]
     insert_buffer -buffer_cell $split_master -load_pins $far_pins -location $location -buffer_name clock_split_
     incr split_count
-    puts [format "repair: clock net %s split, %d of %d loads behind a buffer at %.1f %.1f, farthest load %.1f um" \
-      $net_name $count [llength $loads] {*}$location [expr {$farthest / $::dbu}]]
+    puts [format "repair: clock %s net %s split, %d of %d loads behind a buffer at %.1f %.1f" \
+      [expr {$trunk ? "trunk" : "leaf"}] $net_name $count [llength $loads] {*}$location]
   }
   puts "repair: $split_count clock nets split"
 
@@ -139,6 +167,7 @@ if {$step eq "func"} {
   # lead and 10 ps off the fast one, and a stage is added while it brings both leads nearer 30 ps.
   source /opt/signoff/sdc.tcl
   set delay_master BUFx2_ASAP7_75t_L
+  set stage_masters {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
   proc macro_lead {macro} {
     set data_pins {}
     foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
@@ -181,14 +210,41 @@ if {$step eq "func"} {
       lassign [macro_lead $macro] slow fast
       puts [format "repair: %s leads by %.1f ps slow, %.1f ps fast after %d stages" $macro_name $slow $fast $stages]
     }
+
+    # A lead that is short at the fast corner alone cannot lose a stage, which would add 17 ps at
+    # the slow one. Each stage ahead of the gate, nearest first, is tried in a few stronger or
+    # faster masters, and the one that brings both leads nearest 30 ps is kept. The leads do not
+    # move in step with drive strength, so each master is measured. A lead within 2 ps of the bar
+    # is treated as short, since the new wires move it a little.
+    if {min($slow, $fast) >= 17.0 && max($slow, $fast) <= 43.0} continue
+    set stage [[[[$block findInst $gate_name] findITerm CLK] getNet] getFirstOutput]
+    while {$stage ne "NULL" && [[[$stage getInst] getMaster] getName] eq $delay_master} {
+      set stage_inst [$stage getInst]
+      set stage_name [$stage_inst getName]
+      set best $delay_master
+      foreach master $stage_masters {
+        replace_cell [get_cells $stage_name] $master
+        lassign [macro_lead $macro] new_slow new_fast
+        if {[lead_error $new_slow $new_fast] < [lead_error $slow $fast]} {
+          set best $master
+          set slow $new_slow
+          set fast $new_fast
+        }
+      }
+      replace_cell [get_cells $stage_name] $best
+      if {$best ne $delay_master} {
+        puts [format "repair: %s leads by %.1f ps slow, %.1f ps fast with %s as %s" $macro_name $slow $fast $stage_name $best]
+      }
+      set stage [[[$stage_inst findITerm A] getNet] getFirstOutput]
+    }
   }
 
   # Functional mode, with the scan enable free, so that scan paths are timed at the core clock
   # too. The slew limit is 320 ps at every corner, and the routed fan-out of the ingress beat
   # register overshot it by up to 51 ps, so the repair works to a fifth below the limit.
   repair_design -slew_margin 20 -cap_margin 10 -verbose
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin 5 -verbose
+  repair_timing -setup -setup_margin 8 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 8 -verbose
   write_db $::env(RESULTS_DIR)/6_2_repair_func.odb
   puts "repair: func written"
   exit
@@ -204,7 +260,7 @@ report_mode "shift before"
 unset_case_analysis [get_ports scan_en]
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 8 -verbose
 
 # Only new and resized cells may move, so every other cell is locked while they are legalized.
 set locked {}
