@@ -118,3 +118,63 @@ database before it extracts the result for its report, and starts from a new fun
 session, since the old ``6_2_repair_func.odb`` carries the rewritten wires. Keeping every guide
 makes the router take every net again in its first iteration, which on this block costs about
 the full route's first iteration in time and memory.
+
+Third attempt: the third pass
+-----------------------------
+
+The stage ran on the third pass's routed database (commit 67d0380 of the stage). Before the
+repair, its own figures equalled sign-off's: setup -4.0 ps in ``func`` at the slow corner, hold
++0.6 ps in ``shift`` before repair.
+
+Two new causes were read first. The clock-pin slew miss of the third pass (135.8 ps at TT on
+``u_ctrl_regs.cmd_wdata[88]/CLK``, 22 pins over 60 ps) comes from registers that the tree hung
+directly on trunk nets: ``cmd_wdata[88]`` sat 70 um from ``clkbuf_2_2_0_u_ctrl_regs.copy_clk``,
+which also drives nine leaf buffers, and ``access_addr[7]`` (123.8 ps) on the same branch. A
+timing run at TT on sign-off's parasitics listed the 22 pins, among them 13 registers of
+``u_stats.timestamp_7`` on one level-3 net (61.8 to 68.0 ps) and 9 control-port registers at 60.2
+to 60.6 ps. The stage now gives the registers on a trunk net a ``BUFx12`` of their own at their
+centroid. The two context banks that led by 14.9 and 15.0 ps at the fast corner cannot take a
+stage out, which would add 17 ps at the slow corner. Each of their three ``BUFx2`` delay stages was
+measured in five other masters, and the leads do not follow drive strength:
+
+==================================  ==============  ==============
+Master of the stage nearest the     Lead, slow      Lead, fast
+gate, context bank 2
+==================================  ==============  ==============
+``BUFx2_ASAP7_75t_L`` (as built)    29.8 ps         15.2 ps
+``BUFx3_ASAP7_75t_L``               35.8 ps         18.1 ps
+``BUFx4_ASAP7_75t_L``               30.3 ps         14.5 ps
+``BUFx6f_ASAP7_75t_L``              40.5 ps         20.4 ps
+``BUFx2_ASAP7_75t_SL``              35.1 ps         16.9 ps
+``BUFx4_ASAP7_75t_SL``              35.3 ps         16.1 ps
+==================================  ==============  ==============
+
+So the stage measures each candidate and keeps the one that brings both leads nearest 30 ps. In
+the run, the four context banks went to about 40.5 / 20.2 ps and statistics bank 0 to 43.0 /
+25.9 ps by one added stage.
+
+The functional session split 8 clock nets (2 of them trunks), repaired slew (29 buffers in 28
+nets), setup (2 swaps to faster threshold voltage, 1 pin swap) and hold (5 buffers) at 8 ps
+margins. The ``shift`` session added 66 hold buffers. In all 109 cells were added and 8 resized,
+and 233 nets were to be routed again.
+
+Track assignment again took every net (297,574 vertical wires, the full route's count). Detailed
+routing did not converge and then stopped::
+
+   iteration 0: 2,343 violations (M1 spacing 537, M2 spacing 1,068, 110 M2 shorts)
+   iteration 1: 1,646 violations (M1 spacing 537, M2 spacing 1,055)
+   iteration 2: 1,636 violations at 90%
+   [ERROR DRT-1231] Pin u_egress.hdr_out_tuser\[35\]$_DFF_P_/SI does not have access point
+
+The run took 2 h 10 min of routing at 33 GB and left no database. M1 carries no routing on this
+block, so the 537 M1 spacing violations that did not change from one iteration to the next lie
+between pin shapes and the vias that reach them. The stopping pin belongs to a net that the
+repair did not change, beside a new hold buffer on the scan path. The reading is that new cells
+placed against old ones take away the old cells' pin access, which the router cannot mend
+without taking those old nets again. No DRC report was written (it was set to every fifth
+iteration), so the locations of the violations were not read, and this reading is not
+confirmed.
+
+The stage now keeps one site clear on each side of every new or resized cell, routes again every
+net of the old cells that stand within 0.25 um of a changed cell in its row, and writes the DRC
+report after every iteration.

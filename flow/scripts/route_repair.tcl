@@ -78,164 +78,167 @@ if {$step eq "func"} {
   set_dont_use $::env(DONT_USE_CELLS)
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
-  # Clock pin slew
-  # The limit is 60 ps at the typical corner, about 67 ps at the slow one. Two kinds of tree net
-  # break it after routing. A trunk net that drives leaf buffers also drives a few registers
-  # directly over its long wire (u_ctrl_regs.cmd_wdata[88] reached 135.8 ps at the typical corner
-  # on the third pass), so those registers get a leaf buffer of their own at their centroid, one
-  # stage down like their neighbours. A leaf net with registers 60 um or more from its driver gets
-  # a buffer at the centroid of its far half of loads.
-  set split_master BUFx12_ASAP7_75t_L
-  set split_slew 55.0
-  set slow_nets [dict create]
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {[get_property $pin slew_max] > $split_slew} {
-      dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
+  # The revision keeps the base clock tree, so its stage leaves the tree alone.
+  if {![info exists ::env(MRE_REPAIR_CLOCKS)] || $::env(MRE_REPAIR_CLOCKS)} {
+    # Clock pin slew
+    # The limit is 60 ps at the typical corner, about 67 ps at the slow one. Two kinds of tree net
+    # break it after routing. A trunk net that drives leaf buffers also drives a few registers
+    # directly over its long wire (u_ctrl_regs.cmd_wdata[88] reached 135.8 ps at the typical corner
+    # on the third pass), so those registers get a leaf buffer of their own at their centroid, one
+    # stage down like their neighbours. A leaf net with registers 60 um or more from its driver gets
+    # a buffer at the centroid of its far half of loads.
+    set split_master BUFx12_ASAP7_75t_L
+    set split_slew 55.0
+    set slow_nets [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+      if {[get_property $pin slew_max] > $split_slew} {
+        dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
+      }
     }
-  }
-  proc tree_cell {iterm} {
-    return [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]
-  }
-  set split_count 0
-  foreach net_name [dict keys $slow_nets] {
-    set net [$block findNet $net_name]
-    set driver ""
-    set loads {}
-    set sinks {}
-    set trunk 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } else {
-        lappend loads $iterm
-        if {[tree_cell $iterm]} {
-          if {[string match clkbuf* [[$iterm getInst] getName]]} {
-            set trunk 1
-          }
+    proc tree_cell {iterm} {
+      return [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]
+    }
+    set split_count 0
+    foreach net_name [dict keys $slow_nets] {
+      set net [$block findNet $net_name]
+      set driver ""
+      set loads {}
+      set sinks {}
+      set trunk 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
         } else {
-          lappend sinks $iterm
+          lappend loads $iterm
+          if {[tree_cell $iterm]} {
+            if {[string match clkbuf* [[$iterm getInst] getName]]} {
+              set trunk 1
+            }
+          } else {
+            lappend sinks $iterm
+          }
         }
       }
-    }
-    if {$driver eq "" || [llength $loads] < 2 || [llength $sinks] == 0} {
-      puts "repair: clock net $net_name has no driver, one load or no register, left as it is"
-      continue
-    }
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    if {$trunk} {
-      set moved $sinks
-    } else {
-      set farthest 0
-      foreach iterm $loads {
-        lassign [[$iterm getInst] getLocation] x y
-        set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+      if {$driver eq "" || [llength $loads] < 2 || [llength $sinks] == 0} {
+        puts "repair: clock net $net_name has no driver, one load or no register, left as it is"
+        continue
       }
-      set moved {}
-      foreach iterm $loads {
-        lassign [[$iterm getInst] getLocation] x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > $farthest / 2} {
-          lappend moved $iterm
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      if {$trunk} {
+        set moved $sinks
+      } else {
+        set farthest 0
+        foreach iterm $loads {
+          lassign [[$iterm getInst] getLocation] x y
+          set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+        }
+        set moved {}
+        foreach iterm $loads {
+          lassign [[$iterm getInst] getLocation] x y
+          if {abs($x - $driver_x) + abs($y - $driver_y) > $farthest / 2} {
+            lappend moved $iterm
+          }
         }
       }
+      set sta_pins [dict create]
+      foreach pin [get_pins -of_objects [get_nets $net_name]] {
+        dict set sta_pins [sta::sta_to_db_pin $pin] $pin
+      }
+      set far_pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $moved {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend far_pins [dict get $sta_pins $iterm]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set count [llength $far_pins]
+      set location [list [expr {$sum_x / $count / $::dbu}] [expr {$sum_y / $count / $::dbu}]]
+      insert_buffer -buffer_cell $split_master -load_pins $far_pins -location $location -buffer_name clock_split_
+      incr split_count
+      puts [format "repair: clock %s net %s split, %d of %d loads behind a buffer at %.1f %.1f" \
+        [expr {$trunk ? "trunk" : "leaf"}] $net_name $count [llength $loads] {*}$location]
     }
-    set sta_pins [dict create]
-    foreach pin [get_pins -of_objects [get_nets $net_name]] {
-      dict set sta_pins [sta::sta_to_db_pin $pin] $pin
-    }
-    set far_pins {}
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $moved {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend far_pins [dict get $sta_pins $iterm]
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set count [llength $far_pins]
-    set location [list [expr {$sum_x / $count / $::dbu}] [expr {$sum_y / $count / $::dbu}]]
-    insert_buffer -buffer_cell $split_master -load_pins $far_pins -location $location -buffer_name clock_split_
-    incr split_count
-    puts [format "repair: clock %s net %s split, %d of %d loads behind a buffer at %.1f %.1f" \
-      [expr {$trunk ? "trunk" : "leaf"}] $net_name $count [llength $loads] {*}$location]
-  }
-  puts "repair: $split_count clock nets split"
+    puts "repair: $split_count clock nets split"
 
-  # Macro clock lead
-  # The macro clock pins should lead the registers that drive them by 15 to 45 ps at both corners.
-  # After routing, the long wires to the macro taps left some 48 to 61 ps ahead at the slow corner
-  # and 25 to 34 ps at the fast one. A BUFx2 stage ahead of the gate takes about 17 ps off the slow
-  # lead and 10 ps off the fast one, and a stage is added while it brings both leads nearer 30 ps.
-  source /opt/signoff/sdc.tcl
-  set delay_master BUFx2_ASAP7_75t_L
-  set stage_masters {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
-  proc macro_lead {macro} {
-    set data_pins {}
-    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
-      if {![get_property $pin is_clock]} {
-        lappend data_pins $pin
+    # Macro clock lead
+    # The macro clock pins should lead the registers that drive them by 15 to 45 ps at both corners.
+    # After routing, the long wires to the macro taps left some 48 to 61 ps ahead at the slow corner
+    # and 25 to 34 ps at the fast one. A BUFx2 stage ahead of the gate takes about 17 ps off the slow
+    # lead and 10 ps off the fast one, and a stage is added while it brings both leads nearer 30 ps.
+    source /opt/signoff/sdc.tcl
+    set delay_master BUFx2_ASAP7_75t_L
+    set stage_masters {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+    proc macro_lead {macro} {
+      set data_pins {}
+      foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+        if {![get_property $pin is_clock]} {
+          lappend data_pins $pin
+        }
       }
+      sta::worst_slack_cmd max
+      set slow 0.0
+      set fast 0.0
+      set count 0
+      foreach driver [get_fanin -to $data_pins -flat -startpoints_only -only_cells] {
+        set clock_pin [get_pins -quiet [get_full_name $driver]/CLK]
+        if {![llength $clock_pin]} continue
+        set arrival [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
+        if {![dict exists $arrival clk_core]} continue
+        set slow [expr {$slow + [sta::time_sta_ui [dict get $arrival clk_core slow]]}]
+        set fast [expr {$fast + [sta::time_sta_ui [dict get $arrival clk_core fast]]}]
+        incr count
+      }
+      set arrival [::clock_arrival::at_vertex [lindex [[get_pins [get_full_name $macro]/clk] vertices] 0] rise]
+      return [list [expr {$slow / $count - [sta::time_sta_ui [dict get $arrival clk_core slow]]}] \
+        [expr {$fast / $count - [sta::time_sta_ui [dict get $arrival clk_core fast]]}]]
     }
-    sta::worst_slack_cmd max
-    set slow 0.0
-    set fast 0.0
-    set count 0
-    foreach driver [get_fanin -to $data_pins -flat -startpoints_only -only_cells] {
-      set clock_pin [get_pins -quiet [get_full_name $driver]/CLK]
-      if {![llength $clock_pin]} continue
-      set arrival [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
-      if {![dict exists $arrival clk_core]} continue
-      set slow [expr {$slow + [sta::time_sta_ui [dict get $arrival clk_core slow]]}]
-      set fast [expr {$fast + [sta::time_sta_ui [dict get $arrival clk_core fast]]}]
-      incr count
+    proc lead_error {slow fast} {
+      return [expr {max(abs($slow - 30.0), abs($fast - 30.0))}]
     }
-    set arrival [::clock_arrival::at_vertex [lindex [[get_pins [get_full_name $macro]/clk] vertices] 0] rise]
-    return [list [expr {$slow / $count - [sta::time_sta_ui [dict get $arrival clk_core slow]]}] \
-      [expr {$fast / $count - [sta::time_sta_ui [dict get $arrival clk_core fast]]}]]
-  }
-  proc lead_error {slow fast} {
-    return [expr {max(abs($slow - 30.0), abs($fast - 30.0))}]
-  }
-  foreach macro [get_cells -filter "ref_name =~ fakeram*" *] {
-    set macro_name [get_full_name $macro]
-    set gate [[[[sta::sta_to_db_inst $macro] findITerm clk] getNet] getFirstOutput]
-    set gate_name [[$gate getInst] getName]
-    lassign [macro_lead $macro] slow fast
-    puts [format "repair: %s leads by %.1f ps slow, %.1f ps fast" $macro_name $slow $fast]
-    set stages 0
-    while {$stages < 3 && [lead_error [expr {$slow - 17.0}] [expr {$fast - 10.0}]] < [lead_error $slow $fast]} {
-      lassign [[$block findInst $gate_name] getLocation] x y
-      insert_buffer -buffer_cell $delay_master -load_pins [get_pins $gate_name/CLK] \
-        -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] -buffer_name macro_delay_
-      incr stages
+    foreach macro [get_cells -filter "ref_name =~ fakeram*" *] {
+      set macro_name [get_full_name $macro]
+      set gate [[[[sta::sta_to_db_inst $macro] findITerm clk] getNet] getFirstOutput]
+      set gate_name [[$gate getInst] getName]
       lassign [macro_lead $macro] slow fast
-      puts [format "repair: %s leads by %.1f ps slow, %.1f ps fast after %d stages" $macro_name $slow $fast $stages]
-    }
+      puts [format "repair: %s leads by %.1f ps slow, %.1f ps fast" $macro_name $slow $fast]
+      set stages 0
+      while {$stages < 3 && [lead_error [expr {$slow - 17.0}] [expr {$fast - 10.0}]] < [lead_error $slow $fast]} {
+        lassign [[$block findInst $gate_name] getLocation] x y
+        insert_buffer -buffer_cell $delay_master -load_pins [get_pins $gate_name/CLK] \
+          -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] -buffer_name macro_delay_
+        incr stages
+        lassign [macro_lead $macro] slow fast
+        puts [format "repair: %s leads by %.1f ps slow, %.1f ps fast after %d stages" $macro_name $slow $fast $stages]
+      }
 
-    # A lead that is short at the fast corner alone cannot lose a stage, which would add 17 ps at
-    # the slow one. Each stage ahead of the gate, nearest first, is tried in a few stronger or
-    # faster masters, and the one that brings both leads nearest 30 ps is kept. The leads do not
-    # move in step with drive strength, so each master is measured. A lead within 2 ps of the bar
-    # is treated as short, since the new wires move it a little.
-    if {min($slow, $fast) >= 17.0 && max($slow, $fast) <= 43.0} continue
-    set stage [[[[$block findInst $gate_name] findITerm CLK] getNet] getFirstOutput]
-    while {$stage ne "NULL" && [[[$stage getInst] getMaster] getName] eq $delay_master} {
-      set stage_inst [$stage getInst]
-      set stage_name [$stage_inst getName]
-      set best $delay_master
-      foreach master $stage_masters {
-        replace_cell [get_cells $stage_name] $master
-        lassign [macro_lead $macro] new_slow new_fast
-        if {[lead_error $new_slow $new_fast] < [lead_error $slow $fast]} {
-          set best $master
-          set slow $new_slow
-          set fast $new_fast
+      # A lead that is short at the fast corner alone cannot lose a stage, which would add 17 ps at
+      # the slow one. Each stage ahead of the gate, nearest first, is tried in a few stronger or
+      # faster masters, and the one that brings both leads nearest 30 ps is kept. The leads do not
+      # move in step with drive strength, so each master is measured. A lead within 2 ps of the bar
+      # is treated as short, since the new wires move it a little.
+      if {min($slow, $fast) >= 17.0 && max($slow, $fast) <= 43.0} continue
+      set stage [[[[$block findInst $gate_name] findITerm CLK] getNet] getFirstOutput]
+      while {$stage ne "NULL" && [[[$stage getInst] getMaster] getName] eq $delay_master} {
+        set stage_inst [$stage getInst]
+        set stage_name [$stage_inst getName]
+        set best $delay_master
+        foreach master $stage_masters {
+          replace_cell [get_cells $stage_name] $master
+          lassign [macro_lead $macro] new_slow new_fast
+          if {[lead_error $new_slow $new_fast] < [lead_error $slow $fast]} {
+            set best $master
+            set slow $new_slow
+            set fast $new_fast
+          }
         }
+        replace_cell [get_cells $stage_name] $best
+        if {$best ne $delay_master} {
+          puts [format "repair: %s leads by %.1f ps slow, %.1f ps fast with %s as %s" $macro_name $slow $fast $stage_name $best]
+        }
+        set stage [[[$stage_inst findITerm A] getNet] getFirstOutput]
       }
-      replace_cell [get_cells $stage_name] $best
-      if {$best ne $delay_master} {
-        puts [format "repair: %s leads by %.1f ps slow, %.1f ps fast with %s as %s" $macro_name $slow $fast $stage_name $best]
-      }
-      set stage [[[$stage_inst findITerm A] getNet] getFirstOutput]
     }
   }
 
@@ -273,7 +276,15 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# New and resized cells keep a site clear on each side. Abutting an old cell, they blocked its pin
+# access, and the second attempt on the third pass stopped with DRT-1231 on an untouched scan pin
+# after 537 M1 spacing violations had stayed through three iterations.
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isFiller]} {
+    dpl::set_padding_inst $inst 1 1
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -306,7 +317,23 @@ dict for {name state} $cells_before {
     incr removed
   }
 }
+# The revision's own edits were made before this stage, so their nets are named in files.
 set rerouted [dict create]
+set nets_names [expr {[info exists ::env(MRE_REPAIR_NETS)] ? $::env(MRE_REPAIR_NETS) : ""}]
+foreach nets_name $nets_names {
+  set nets_file [open $nets_name]
+  while {[gets $nets_file name] >= 0} {
+    if {[string match "#*" $name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set rerouted $name 1
+  }
+  close $nets_file
+}
 dict for {name pins} [net_state $block] {
   set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
   foreach pin $pins {
@@ -322,13 +349,42 @@ dict for {name pins} [net_state $block] {
   }
   dict set rerouted $name 1
 }
-puts "repair: $added cells added, $removed removed, $resized resized, $moved moved, [dict size $rerouted] nets routed again"
+
+# The nets of the old cells beside each changed cell are routed again too, so that the router
+# takes their pins afresh next to the new neighbour.
+set gap [expr {round(0.25 * $::dbu)}]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbours [dict create]
+dict for {name flag} $changed_cells {
+  set box [[$block findInst $name] getBBox]
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x_min x_max inst
+    if {$x_max < [$box xMin] - $gap || $x_min > [$box xMax] + $gap} continue
+    if {[dict exists $changed_cells [$inst getName]]} continue
+    dict set neighbours [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      if {[dict exists $rerouted [$net getName]]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      dict set rerouted [$net getName] 1
+    }
+  }
+}
+puts "repair: $added cells added, $removed removed, $resized resized, $moved moved, [dict size $neighbours] neighbours, [dict size $rerouted] nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 
 # The incremental global route leaves guides on every net, so the detailed router takes every net
 # again. Unchanged nets without guides could not be mended where a changed net crowds them.
 detailed_route -output_drc $::env(REPORTS_DIR)/6_2_repair_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_repair.log \
-  -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 1 -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect
