@@ -80,9 +80,10 @@ eco-synth:
 # the edits from the database and the step's netlist, eco_place.tcl makes and places them, and
 # the result is counted against the start and proved against the netlist. A step is made again
 # when the content of its database, chain list, netlist or scripts changes.
-ECO_BASE ?= $(FLOW_WORK)/results/asap7/mre_engine/base/6_final.odb
+ECO_BASE ?= $(REPAIR_WORK)/6_final.odb
 ECO_BASE_CHAINS ?= $(FLOW_WORK)/results/asap7/mre_engine/base/4_scan_chains.txt
-ECO_BASE_SDC ?= $(FLOW_WORK)/results/asap7/mre_engine/base/6_final.sdc
+ECO_BASE_SDC ?= $(REPAIR_WORK)/6_final.sdc
+ECO_BASE_SPEF ?= $(REPAIR_WORK)/6_final.spef
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/mre_engine/eco
 ECO_LIMIT ?= 200
 ECO_CORES ?= 4
@@ -128,7 +129,7 @@ define eco_place_step
 	echo $$sum > $$out.sha256
 endef
 
-eco-place: eco-synth $(if $(filter $(FLOW_WORK)/results/asap7/mre_engine/base/6_final.odb,$(ECO_BASE)),final)
+eco-place: eco-synth $(if $(filter $(REPAIR_WORK)/6_final.odb,$(ECO_BASE)),repair)
 	$(call eco_place_step,step1,$(ECO_BASE),$(ECO_BASE_CHAINS))
 	$(call eco_place_step,step2,$(ECO_RESULTS)/6_eco_step1.odb,$(ECO_RESULTS)/eco_scan_chains_step1.txt)
 	cp $(ECO_RESULTS)/eco_scan_chains_step2.txt $(ECO_RESULTS)/eco_scan_chains.txt
@@ -151,20 +152,28 @@ ECO_SCAN_NETLIST ?= $(ECO_RESULTS)/6_eco_step2.v
 check-eco-scan-shift: eco-place
 	scripts/check_scan_shift.sh --netlist $(ECO_SCAN_NETLIST) --chains $(ECO_RESULTS)/eco_scan_chains.txt --work $(CHECK_WORK)/eco_scan_shift
 
-# Routing of both steps' nets on the placed revision, then the flow's final report and GDS. The
+# Timing repair and routing of the placed revision, by the base's repair stage without its clock
+# tree steps, with the nets of both steps routed again. Then the flow's final report and GDS. The
 # base's constraints serve the revision unchanged.
+ECO_REPAIR_RUN = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl MRE_REPAIR_CLOCKS=0 \
+	MRE_REPAIR_NETS="$(abspath $(ECO_RESULTS)/eco_nets_step1.txt $(ECO_RESULTS)/eco_nets_step2.txt)"
+
 eco-route: eco-place
 	@set -e; \
 	sum=$$( sha256sum $(ECO_RESULTS)/6_eco_step2.odb $(ECO_RESULTS)/eco_nets_step1.txt $(ECO_RESULTS)/eco_nets_step2.txt \
-		$(ECO_BASE_SDC) flow/scripts/eco_route.tcl | sha256sum | cut -d ' ' -f 1); \
+		$(ECO_BASE_SDC) $(ECO_BASE_SPEF) flow/scripts/route_repair.tcl | sha256sum | cut -d ' ' -f 1); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/6_final.sha256 2>/dev/null)" = "$$sum" ]; then \
 		echo "eco-route: up to date"; \
 		exit 0; \
 	fi; \
-	rm -f $(ECO_RESULTS)/6_1_fill.* $(ECO_RESULTS)/6_final.*; \
-	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route; \
-	test -f $(ECO_RESULTS)/6_1_fill.odb; \
+	rm -f $(ECO_RESULTS)/6_2_repair* $(ECO_RESULTS)/6_1_fill.* $(ECO_RESULTS)/6_final.*; \
+	cp $(ECO_RESULTS)/6_eco_step2.odb $(ECO_RESULTS)/6_2_repair_in.odb; \
+	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_2_repair_in.sdc; \
+	cp $(ECO_BASE_SPEF) $(ECO_RESULTS)/6_2_repair_before.spef; \
+	$(ECO_REPAIR_RUN) MRE_REPAIR_STEP=func RUN_LOG_NAME_STEM=6_eco_repair_func; \
+	$(ECO_REPAIR_RUN) MRE_REPAIR_STEP=shift RUN_LOG_NAME_STEM=6_eco_repair_shift; \
+	cp $(ECO_RESULTS)/6_2_repair.odb $(ECO_RESULTS)/6_1_fill.odb; \
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_1_fill.sdc; \
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_final.sdc; \
-	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) do-6_report do-gds; \
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds; \
 	echo $$sum > $(ECO_RESULTS)/6_final.sha256

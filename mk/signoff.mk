@@ -9,25 +9,39 @@ SIGNOFF_CHECKS = check-scan-shift check-scan-shift-bad check-reset-x-netlist che
 .PHONY: signoff signoff-record check-utilization check-utilization-bad check-clock-lead check-clock-lead-bad \
 	check-eco-room check-eco-room-bad
 
-# full rebuild, sign-off run and own checks
+ECO_SIGNOFF_CHECKS = check-eco-counts check-eco-counts-bad check-eco-scan-shift check-reset-x-netlist check-vt \
+	check-utilization check-clock-lead
+ECO_CHECK_VARS = FINAL_RESULTS=$(ECO_RESULTS) CHECK_WORK=$(CHECK_WORK)/eco ECO_SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
+	RESET_X_NETLIST=$(ECO_RESULTS)/6_final.v VT_DESIGN=$(ECO_RESULTS)/6_final.v
+
+# full rebuild of both revisions, sign-off runs and own checks
 # Each check runs whatever the ones before it gave, and the summary lists every verdict.
 signoff:
-	$(MAKE) final
-	@mkdir -p $(CHECK_WORK)
+	$(MAKE) repair
+	$(MAKE) eco-route
+	@mkdir -p $(CHECK_WORK)/eco
 	@summary=$(CHECK_WORK)/signoff_summary.txt; : > $$summary; \
-	if signoff run signoff/mre_engine.toml; then echo "PASS signoff run" >> $$summary; \
-	else echo "FAIL signoff run" >> $$summary; fi; \
+	for revision in mre_engine mre_engine_eco; do \
+		if signoff run signoff/$$revision.toml; then echo "PASS signoff run $$revision" >> $$summary; \
+		else echo "FAIL signoff run $$revision" >> $$summary; fi; \
+	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check RESET_X_NETLIST=$(FINAL_RESULTS)/6_final.v VT_DESIGN=$(FINAL_RESULTS)/6_final.v; \
-		then echo "PASS $$check" >> $$summary; else echo "FAIL $$check" >> $$summary; fi; \
+		then echo "PASS mre_engine $$check" >> $$summary; else echo "FAIL mre_engine $$check" >> $$summary; fi; \
+	done; \
+	for check in $(ECO_SIGNOFF_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS); \
+		then echo "PASS mre_engine_eco $$check" >> $$summary; else echo "FAIL mre_engine_eco $$check" >> $$summary; fi; \
 	done; \
 	echo "== signoff summary"; cat $$summary; \
 	! grep -q "^FAIL" $$summary
 
 # Only a run that changed the main figures is recorded, and runs/signoff.csv is then committed.
 signoff-record:
-	$(MAKE) final
+	$(MAKE) repair
+	$(MAKE) eco-route
 	signoff run signoff/mre_engine.toml --record
+	signoff run signoff/mre_engine_eco.toml --record
 
 # utilization of the L core at the start and after routing
 check-utilization:
