@@ -37,9 +37,12 @@ notch by its own means.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed block into ``build/handoff/``, which is not kept in
-the repository. It reads the results of ``make final`` and does not run the flow itself, so a
-missing result stops it with the name of the file. The abstract and the timing models are written
+``make handoff`` writes the views of each revision into a folder of its own,
+``build/handoff/mre_engine/`` for the base and ``build/handoff/mre_engine_eco/`` for the revision,
+neither of which is kept in the repository. The base's views come from the routed database after
+the repair stage (``make repair``) and the revision's from its own routed database (``make
+eco-route``). The target does not run the flow itself, so a missing result stops it with the name
+of the file. The abstract and the timing models are written
 from ``6_final.odb`` by OpenROAD, each in a session of its own started through ORFS's ``run``
 target, and the session logs are kept in ``build/handoff/logs/``.
 
@@ -116,15 +119,22 @@ interrupt output and the host polls the register. Both are specified in the inte
 Size
 ----
 
-==================  ===================================================  ================
+The outline is fixed by the floorplan and is the same in both revisions. The figures below are
+read from the routed database of the third full pass.
+
+==================  ===================================================  ============================
 Item                Estimate before the first synthesis                  Measured
-==================  ===================================================  ================
-core bounding box   303.8 um by 253.1 um                                 to be measured
-notch               0.4 W by 0.45 H at the northeast corner              to be measured
-                    (121.5 um by 113.9 um)
-cells               about 50,000                                         to be measured
+==================  ===================================================  ============================
+die                 \                                                    311.04 um by 259.20 um,
+                                                                         80,622 um\ :sup:`2`
+core box            303.8 um by 253.1 um                                 306.72 um by 254.88 um,
+                                                                         2.16 um inside the die
+notch               0.4 W by 0.45 H at the northeast corner              from (186.624, 142.56) to the
+                    (121.5 um by 113.9 um)                               northeast corner, 124.416 um
+                                                                         by 116.64 um
+cells               about 50,000                                         69,588 before fill
 macros              eleven, 21,003 um\ :sup:`2`                          \
-==================  ===================================================  ================
+==================  ===================================================  ============================
 
 Ports
 -----
@@ -156,10 +166,10 @@ Clocks and resets
 =================  ============================  ============================================
 Port               Functional mode               Note
 =================  ============================  ============================================
-``clk_core``       1.06 GHz                      enters on the south edge below the centroid
-                                                 of the cells (position to be measured)
-``clk_ctrl``       250 MHz, asynchronous to      enters on the south edge beside the control
-                   ``clk_core``                  port
+``clk_core``       1.06 GHz                      enters on the south edge at x = 143.2 um,
+                                                 below the centroid of the cells
+``clk_ctrl``       250 MHz, asynchronous to      enters on the south edge at x = 193.9 um,
+                   ``clk_core``                  beside the control port
 =================  ============================  ============================================
 
 Each clock port takes its clock directly, with no divided clock at the boundary. In ``shift`` both
@@ -198,8 +208,10 @@ Each copy has 16 chains, ``scan_in[i]`` to ``scan_out[i]``, shifted at 100 MHz w
 ``test_mode`` at 1. In functional mode both must be tied or driven to 0. Chains 0 to 14 hold the core
 domain, and chain 15 holds the control domain followed by core flip-flops behind a lockup latch.
 Every chain inverts at each flip-flop, because the kit's scan flip-flops have only a QN output, so
-the pattern tools must use the chain's polarity from its length. The chain lengths are to be
-measured. The first two stages of each of the three reset synchronizers are not scanned. The SRAMs
+the pattern tools must use the chain's polarity from its length. In the base, chains hold 731 or
+732 flip-flops, and chain 15 has the lockup latch as well. The revision's 12 new flip-flops join the
+existing chains nearest them, which then hold 731 to 743 (placement of the revision on the third
+full pass). The first two stages of each of the three reset synchronizers are not scanned. The SRAMs
 are held idle while shifting, and the block has no memory test logic of its own.
 
 Power
@@ -210,13 +222,17 @@ block's static IR-drop limit of 3% per rail is measured from those pins, so the 
 grid down to the pins adds to it and must come out of the chip's own budget. Signals use M1 to M7
 only, and M8 and M9 carry the block's power grid.
 
-================================  ================
-Figure                            Value
-================================  ================
-power, workload activity          to be measured
-static IR drop, VDD               to be measured
-static IR drop, VSS               to be measured
-================================  ================
+The figures below are from the sign-off run of the base's third full pass (``signoff run
+signoff/mre_engine.toml --record``, RTL e594ea5, flow of commit bc01802). The revision's power and
+drop have not been measured, because its layout is not routed yet.
+
+================================  =====================================================
+Figure                            Value, base
+================================  =====================================================
+power, workload activity, TT      28.2 mW (estimate, see below)
+static IR drop, VDD               0.79% (5.6 mV)
+static IR drop, VSS               0.76% (5.4 mV)
+================================  =====================================================
 
 Estimates
 ---------
@@ -241,14 +257,22 @@ activity                     The power figure uses the bench's workload run, whi
 Results
 -------
 
-=====================================  ================
-Figure                                 Value
-=====================================  ================
-setup WNS, ``func``, SS                to be measured
-hold WNS, ``func``, SS and FF          to be measured
-setup and hold WNS, ``shift``          to be measured
-clock insertion delay, ``clk_core``    to be measured
-clock insertion delay, ``clk_ctrl``    to be measured
-cell count and SLVT share              to be measured
-utilization of the L                   to be measured
-=====================================  ================
+The base's figures are from the same sign-off run of the third full pass. That database is not
+signed off, and the repair stage that is to close it has not yet given a routed database, so the
+views of both revisions wait for it. The revision's functional figures come from its bench run
+(``signoff run signoff/mre_engine_eco.toml --only lock,design,bench``), and its layout has not been
+routed.
+
+=====================================  ============================================  ==================
+Figure                                 Base, third full pass                         Revision
+=====================================  ============================================  ==================
+setup WNS, ``func``, SS                -4.0 ps on 1 endpoint                         not routed
+hold WNS, ``func``, SS, TT and FF      met (+16.3 ps at SS, +11.9 ps at TT)          not routed
+hold WNS, ``shift``                    -4.0 ps at FF on 17 endpoints                 not routed
+clock insertion delay, ``clk_core``    mean 456.6 ps at SS, 274.9 ps at FF           not routed
+clock insertion delay, ``clk_ctrl``    mean 468.7 ps at SS at the port registers     not routed
+clock-pin slew at TT                   135.8 ps on 22 pins (limit 60 ps)             not routed
+cell count and SLVT share              69,588 cells, 4.09% SLVT                      not routed
+utilization of the L                   45.9% at the start, 48.7% at the end          not routed
+throughput and latency (bench)         530.2 Mpps, 13 cycles                         bench passes
+=====================================  ============================================  ==================

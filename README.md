@@ -11,44 +11,53 @@ chip places 16 copies.
 
 ![routed layout, third pass: cells and M1 grey, M2 blue, M3 green, M4 brown, macros black, notch at the top right](runs/images/third_pass.png)
 
-The design is not signed off. The third full pass (RTL e594ea5, flow of commit bc01802) reached a
-routed GDS with no router violation, DRC or LVS error, and `signoff run` then missed by little: setup by 4.0 ps on
-one endpoint, shift-mode hold by 4.0 ps at FF on 17 endpoints, and signal slew by 0.9 ps on one
-pin, each listed in `signoff/pending` with the macro clock lead (3 of 11 macros outside the bar).
-The routed-database repair (`make repair`) is fixed but has not run on this database. The revision
-`mre_engine_eco` is placed on the routed base by `make eco-place` (161 and 69 cells added, none
-moved, each step proved equal to its netlist by the project's own ABC proof, scan shift passing on
-all 16 chains) but not routed, so none of its layout checks has run. The RTL is frozen at commit e594ea5.
+Neither revision is signed off. The base `mre_engine` is the third full pass (RTL e594ea5, flow of
+commit bc01802): a routed GDS with no router violation, DRC or LVS error, which `signoff run`
+misses by little. Setup misses by 4.0 ps on one endpoint, shift-mode hold by 4.0 ps at FF on 17
+endpoints, signal slew by 0.9 ps on one pin, clock-pin slew at TT on 22 pins that the tree hung on
+trunk nets, and 3 of 11 macros lie outside the macro clock lead bar. Each is listed in
+`signoff/pending`. The repair stage on the routed database (`make repair`) fixes all of them
+before routing, but its incremental detailed route has not converged on this block
+([record](runs/route_repair.rst)), so the base's sign-off database, which `make signoff` now takes
+from that stage, does not exist yet. The revision `mre_engine_eco` carries both functional changes
+of the specification's Revisions section. Its bench, coverage and mutant checks pass on the
+patched RTL, and its two steps were placed on the third pass's routed base (161 and 69 cells
+added, none moved, each proved equal to its netlist by the project's own ABC proof, scan shift
+passing on all 16 chains), but it is not routed, so its layout and timing checks have not run and
+are pending. The RTL is frozen at commit e594ea5. No release has been made.
 
 ## Targets
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| core clock | 943 ps (1.06 GHz), SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | -4.0 ps setup at SS on 1 endpoint | [third pass](runs/third_pass.rst) |
-| hold in func | no negative slack at SS, TT and FF, 8 ps uncertainty | met at every corner | [third pass](runs/third_pass.rst) |
-| shift mode | 100 MHz, hold at every corner | setup met, hold -4.0 ps at FF on 17 endpoints | [third pass](runs/third_pass.rst) |
-| control clock | 250 MHz, 120 ps setup uncertainty | met | [first pass](runs/first_pass.rst) |
-| clock-pin slew | at most 60 ps at TT (sign-off) | 135.8 ps on 22 control-register pins | [third pass](runs/third_pass.rst) |
-| port-register skew | within 30 ps or 5% of the mean (sign-off) | 35 ps, passes | [second pass](runs/first_pass.rst) |
-| throughput | at least 530 Mpps | 530.2 Mpps | bench workload run |
-| latency | at most 14 cycles | 13 cycles | bench workload run |
-| command acknowledge | at most 16 clk_ctrl cycles (interface) | 10 cycles | bench commands run |
-| size | about 50,000 cells, CAM depth 4 to 16 | 55,064 synthesized at depth 4, 64,200 placed and routed | [second pass](runs/first_pass.rst) |
-| SLVT share | at most 32% of cells | 4.09% (2,846 of 69,588) | [third pass](runs/third_pass.rst) |
-| utilization | 46% of the L core at the start | 45.9% at the start, 48.7% at the end | [third pass](runs/third_pass.rst) |
-| outline | 1.2 to 1 box, notch 40% W by 45% H | 311.04 by 259.20 um, notch from (186.6, 142.6) | [first_pass](runs/first_pass.rst) |
-| scan | 16 chains, balanced within 10% | 731 to 732 flip-flops a chain, shift simulation passes on the final netlist | [first_pass](runs/first_pass.rst) |
-| signal layers | M1 to M7 | M2 to M7, 0 router violations | [third pass](runs/third_pass.rst) |
-| static IR drop | at most 3% per rail | passes, power 28.2 mW (estimate) | [third pass](runs/third_pass.rst) |
-| DRC, LVS | no error beyond a stock block's | DRC passes, LVS passes (traced, no deck) | [third pass](runs/third_pass.rst) |
-| macro clock lead | 15 to 45 ps at SS and FF | 3 of 11 outside (60.2 ps slow on statistics bank 0, 14.9 ps fast on context bank 0) | [third pass](runs/third_pass.rst) |
-| RTL coverage | 90% of lines and branches | 99.7% lines, 99.4% branches | signoff coverage |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 | signoff mutants |
+| Target | Limit | Base, measured | Revision, measured | Run |
+|---|---|---|---|---|
+| core clock | 943 ps (1.06 GHz), SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | -4.0 ps setup at SS on 1 endpoint | not routed | [third pass](runs/third_pass.rst) |
+| hold in func | no negative slack at SS, TT and FF, 8 ps uncertainty | met at every corner | not routed | [third pass](runs/third_pass.rst) |
+| shift mode | 100 MHz, hold at every corner | setup met, hold -4.0 ps at FF on 17 endpoints | not routed | [third pass](runs/third_pass.rst) |
+| control clock | 250 MHz, 120 ps setup uncertainty | met | not routed | [first pass](runs/first_pass.rst) |
+| clock-pin slew | at most 60 ps at TT (sign-off) | 135.8 ps on 22 control-register pins | not routed | [third pass](runs/third_pass.rst) |
+| port-register skew | within 30 ps or 5% of the mean (sign-off) | 35 ps, passes | not routed | [second pass](runs/first_pass.rst) |
+| throughput | at least 530 Mpps | 530.2 Mpps | 530.2 Mpps | bench workload run |
+| latency | at most 14 cycles | 13 cycles | 13 cycles | bench workload run |
+| command acknowledge | at most 16 clk_ctrl cycles (interface) | 10 cycles | 10 cycles | bench commands run |
+| size | about 50,000 cells, CAM depth 4 to 16 | 55,064 synthesized at depth 4, 64,200 placed and routed | placed: the base plus 230 cells | [second pass](runs/first_pass.rst) |
+| SLVT share | at most 32% of cells | 4.09% (2,846 of 69,588) | not routed | [third pass](runs/third_pass.rst) |
+| utilization | 46% of the L core at the start | 45.9% at the start, 48.7% at the end | not routed | [third pass](runs/third_pass.rst) |
+| outline | 1.2 to 1 box, notch 40% W by 45% H | 311.04 by 259.20 um, notch from (186.6, 142.6) | the base's, kept | [first_pass](runs/first_pass.rst) |
+| scan | 16 chains, balanced within 10% | 731 to 732 flip-flops a chain, shift simulation passes on the final netlist | 12 new flip-flops in existing chains, 731 to 743 a chain, shift simulation passes on the placed netlist | [first_pass](runs/first_pass.rst) |
+| signal layers | M1 to M7 | M2 to M7, 0 router violations | not routed | [third pass](runs/third_pass.rst) |
+| static IR drop | at most 3% per rail | passes, power 28.2 mW (estimate) | not routed | [third pass](runs/third_pass.rst) |
+| DRC, LVS | no error beyond a stock block's | DRC passes, LVS passes (traced, no deck) | not routed | [third pass](runs/third_pass.rst) |
+| macro clock lead | 15 to 45 ps at SS and FF | 3 of 11 outside (60.2 ps slow on statistics bank 0, 14.9 ps fast on context bank 0) | not routed | [third pass](runs/third_pass.rst) |
+| RTL coverage | 90% of lines and branches | 99.7% lines, 99.4% branches | 99.7% lines, 99.4% branches | signoff coverage |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | signoff mutants |
 
 Layout and sign-off figures marked third pass come from `signoff run signoff/mre_engine.toml
 --record -j 12` on the routed database of RTL e594ea5 and the flow of commit bc01802 (record in
 `runs/signoff.csv`); the rest are still those of the second pass, named in their row. Bench,
-coverage and mutant figures come from the same runs. The engine is one flat level, so there is no
+coverage and mutant figures of the base come from the same runs. The revision's bench, coverage and
+mutant figures come from a `signoff run signoff/mre_engine_eco.toml` on the patched RTL at commit
+467f8ba, whose layout checks could not run (the patches have not changed since), and its placement figures
+from `make eco-place` on the third pass's routed database at commit 41adbfb. The engine is one flat level, so there is no
 hierarchy to time flat. Signal slew of the third pass is 320.9 ps on one pin against 320.
 
 ## Building and testing
@@ -58,22 +67,29 @@ result), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its built
 Verilator, Icarus Verilog, KLayout and Python 3. The ASAP7 kit comes with the flow.
 
 The test command is `make ci` (CI runs it through `.ci/run`, which installs the Debian packages it
-uses). It runs `signoff run signoff/mre_engine.toml --only lock,design,bench,coverage,mutants`, the
-flow through placement, the four-state reset check, the floorplan check and their bad cases, and
-`signoff run --early` on the placed database.
+uses). It runs the reference model's tests, `signoff run signoff/mre_engine.toml --only
+lock,design,bench,coverage,mutants`, `signoff run signoff/mre_engine_eco.toml --only
+lock,design,bench` on the patched RTL, the flow through placement, the four-state reset check, the
+floorplan check and their bad cases, and `signoff run --early` on the placed database.
 
-The flow stages are `make synth`, `make floorplan`, `make place`, `make cts`, `make route` and `make
-final`, with results under `build/flow`. Each stage is redone when the content of its inputs
-changes, whatever the file dates say. `make handoff` writes the views for chip integration (GDS,
-LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode and pin order) into `build/handoff`. `make
-image` and `make congestion-image` draw the pictures of the run records.
+The flow stages are `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make
+final` and `make repair`, the timing and slew repair on the routed database, with results under
+`build/flow`. Each stage is redone when the content of its inputs changes, whatever the file dates
+say. The revision `mre_engine_eco` is built on the repaired base from the patches in `eco/`: `make
+eco-sources` applies them to copies of `rtl/` and `tb/`, `make eco-synth` synthesizes each step,
+`make eco-place` copies each step's changed logic into the routed database and places it beside
+the units it changes, and `make eco-route` repairs and routes it. `make handoff` writes the views
+of both revisions for chip integration (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode
+and pin order) into `build/handoff/mre_engine` and `build/handoff/mre_engine_eco`. `make picture`
+draws the layout picture from the routed GDS.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, runs the whole `signoff run
-signoff/mre_engine.toml` and then the project's own checks, each with its bad case: the scan shift
-simulation through every chain of the final netlist, the four-state reset simulation of the final
-netlist, the SLVT share, the utilization of the L core at the start and the end, and the macro
-clock lead with the insertion delay. `signoff` checks the port-register skew itself. Only
-SIGNOFF PASS with every own check passing is signed off.
+`make signoff` rebuilds both revisions from a clean checkout to GDS, runs the whole `signoff run`
+on `signoff/mre_engine.toml` and `signoff/mre_engine_eco.toml`, and then the project's own checks
+on each, with their bad cases: the scan shift simulation through every chain of the final netlist,
+the four-state reset simulation of the final netlist, the SLVT share, the utilization of the L core
+at the start and the end, and the macro clock lead with the insertion delay; on the base the room
+left for the revision, and on the revision the cell counts of each change. `signoff` checks the
+port-register skew itself. Only SIGNOFF PASS with every own check passing is signed off.
 
 | Path | Contents |
 |---|---|
@@ -81,7 +97,8 @@ SIGNOFF PASS with every own check passing is signed off.
 | `tb/` | the self-checking testbench and the SRAM simulation models |
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `flow/` | flow settings, constraints by mode, floorplan, pin order, power grid and scan scripts |
-| `scripts/`, `mk/` | the project's own checks (floorplan, four-state reset, SLVT share, scan shift, utilization, macro clock lead) |
+| `scripts/`, `mk/` | the project's own checks (floorplan, four-state reset, SLVT share, scan shift, utilization, macro clock lead, room for the revision, revision cell counts) |
 | `signoff/` | the sign-off configuration and the locked limits |
+| `eco/` | the two functional changes of `mre_engine_eco`, as patches to `rtl/` and `tb/` |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
