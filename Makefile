@@ -63,7 +63,9 @@ gds: final
 # repaired in a session of its own, and only the nets that the repair changed are routed again.
 REPAIR_WORK = $(FLOW_WORK)/results/asap7/mre_engine/repaired
 REPAIR_RUN = $(ORFS) FLOW_VARIANT=repaired run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl
-FINAL_RESULTS = $(REPAIR_WORK)
+# The base is signed off on the full flow's routed database until the repair stage gives a routed
+# database with no router violation.
+FINAL_RESULTS = $(RESULTS)
 
 # the revision with both functional changes, made on the routed base
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/mre_engine/eco

@@ -39,9 +39,8 @@ Hand-off views
 
 ``make handoff`` writes the views of each revision into a folder of its own,
 ``build/handoff/mre_engine/`` for the base and ``build/handoff/mre_engine_eco/`` for the revision,
-neither of which is kept in the repository. The base's views come from the routed database after
-the repair stage (``make repair``) and the revision's from its own routed database (``make
-eco-route``). The target does not run the flow itself, so a missing result stops it with the name
+neither of which is kept in the repository. The base's views come from the full flow's routed database
+(``make final``) and the revision's from its own routed database (``make eco-route``). The target does not run the flow itself, so a missing result stops it with the name
 of the file. The abstract and the timing models are written
 from ``6_final.odb`` by OpenROAD, each in a session of its own started through ORFS's ``run``
 target, and the session logs are kept in ``build/handoff/logs/``.
@@ -258,8 +257,7 @@ Results
 -------
 
 The base's figures are from the same sign-off run of the third full pass. That database is not
-signed off, and the repair stage that is to close it has not yet given a routed database, so the
-views of both revisions wait for it. The revision's functional figures come from its bench run
+signed off, and the repair stage that is to close it has not yet given a routed database. The revision's functional figures come from its bench run
 (``signoff run signoff/mre_engine_eco.toml --only lock,design,bench``), and its layout has not been
 routed.
 

@@ -17,7 +17,7 @@ ECO_CHECK_VARS = FINAL_RESULTS=$(ECO_RESULTS) CHECK_WORK=$(CHECK_WORK)/eco ECO_S
 # full rebuild of both revisions, sign-off runs and own checks
 # Each check runs whatever the ones before it gave, and the summary lists every verdict.
 signoff:
-	$(MAKE) repair
+	$(MAKE) final
 	$(MAKE) eco-route
 	@mkdir -p $(CHECK_WORK)/eco
 	@summary=$(CHECK_WORK)/signoff_summary.txt; : > $$summary; \
@@ -38,7 +38,7 @@ signoff:
 
 # Only a run that changed the main figures is recorded, and runs/signoff.csv is then committed.
 signoff-record:
-	$(MAKE) repair
+	$(MAKE) final
 	$(MAKE) eco-route
 	signoff run signoff/mre_engine.toml --record
 	signoff run signoff/mre_engine_eco.toml --record

@@ -18,8 +18,8 @@ endpoints, signal slew by 0.9 ps on one pin, clock-pin slew at TT on 22 pins tha
 trunk nets, and 3 of 11 macros lie outside the macro clock lead bar. Each is listed in
 `signoff/pending`. The repair stage on the routed database (`make repair`) fixes all of them
 before routing, but its incremental detailed route has not converged on this block
-([record](runs/route_repair.rst)), so the base's sign-off database, which `make signoff` now takes
-from that stage, does not exist yet. The revision `mre_engine_eco` carries both functional changes
+([record](runs/route_repair.rst)), so `make signoff` still signs off the full flow's routed
+database. The revision `mre_engine_eco` carries both functional changes
 of the specification's Revisions section. Its bench, coverage and mutant checks pass on the
 patched RTL, and its two steps were placed on the third pass's routed base (161 and 69 cells
 added, none moved, each proved equal to its netlist by the project's own ABC proof, scan shift
@@ -73,12 +73,13 @@ lock,design,bench` on the patched RTL, the flow through placement, the four-stat
 floorplan check and their bad cases, and `signoff run --early` on the placed database.
 
 The flow stages are `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make
-final` and `make repair`, the timing and slew repair on the routed database, with results under
+final`, and `make repair` is the timing and slew repair on the routed database, with results under
 `build/flow`. Each stage is redone when the content of its inputs changes, whatever the file dates
-say. The revision `mre_engine_eco` is built on the repaired base from the patches in `eco/`: `make
+say. The revision `mre_engine_eco` is built on the routed base from the patches in `eco/`: `make
 eco-sources` applies them to copies of `rtl/` and `tb/`, `make eco-synth` synthesizes each step,
 `make eco-place` copies each step's changed logic into the routed database and places it beside
-the units it changes, and `make eco-route` repairs and routes it. `make handoff` writes the views
+the units it changes, and `make eco-route` repairs and routes it with the repair stage, leaving
+the clock tree alone. `make handoff` writes the views
 of both revisions for chip integration (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode
 and pin order) into `build/handoff/mre_engine` and `build/handoff/mre_engine_eco`. `make picture`
 draws the layout picture from the routed GDS.
