@@ -178,3 +178,28 @@ confirmed.
 The stage now keeps one site clear on each side of every new or resized cell, routes again every
 net of the old cells that stand within 0.25 um of a changed cell in its row, and writes the DRC
 report after every iteration.
+
+Fourth attempt: padding and neighbours
+--------------------------------------
+
+With one clear site beside each of the 117 new or resized cells and the nets of their 132 old
+neighbours routed again (590 nets in all), the first iteration ended worse, at 4,014 violations,
+and the second at 1,735 (M1 spacing 535, M2 spacing 1,049). The DRC report of the second iteration
+was read this time and names the cause. Of the 1,735 markers, 1,363 are M1 and M2 spacing between
+a clock-tree net and ``VDD`` or ``VSS``, and 201 more are spacing between tree nets and cells,
+on 565 tree nets that carry the tree builder's double-spacing rules (``CTS_NDR_*``)::
+
+   violation type: Metal Spacing
+     srcs: net:clknet_0_u_rewriter.g_stage_gate\[2\].u_gate.gclk net:VSS
+     bbox = (23.5620, 71.2530) - (23.5980, 71.2710) on Layer M1
+
+That marker sits on the input pin of ``clkbuf_2_0__f_u_rewriter.g_stage_gate[2].u_gate.gclk`` at
+the row's top rail. None of these nets was changed by the repair. Since track assignment takes
+every net again, the router lays new access to every tree pin under double spacing, which a pin
+beside the rail cannot meet, and it never clears. The padding did not help, and the reading of
+the third attempt (new cells taking away old cells' pin access) does not explain most markers.
+The run was stopped after two iterations (2 h 8 min).
+
+The stage now takes the double-spacing rules off every net before detailed routing. The old wires
+met them and so meet the plain rules too, and sign-off's deck has no such rule. The padding and
+the neighbour nets stay, since they cost little.

@@ -5,7 +5,8 @@ One row per run that decided something. Times are wall clock on 8 threads. WNS a
 at the slow corner in ``func``, hold is the worst hold at the fast corner, all in ps. Area is the
 standard-cell area without fill, taps and macros (n/m: not measured). Rows up to global routing
 give the flow's own slacks; the first pass gives sign-off's, whose worst hold in ``shift`` was
--49.5 ps in the first pass and -8.5 ps in the second.
+-49.5 ps in the first pass and -8.5 ps in the second. For the repair stage's detailed routes,
+which were stopped, DRC gives the router's violations after the last iteration.
 
 =================  ================  =========  ======  ====  ======  ========  =====  ==========  ================
 Run                RTL commit        Stage      WNS     TNS   Hold    Overflow  DRC    Area (um2)  Record
@@ -19,6 +20,8 @@ first_pass         e594ea5           sign-off   -10.2   -22   -11.4   0         
 second_pass        e594ea5           sign-off   -12.2   -24   -5.6    0         0      9,708       `first_pass`_
 third_pass_grt     e594ea5           glob. rt.  -17.1   -17   +17.5   0         n/a    n/m         `third_pass`_
 third_pass         e594ea5           sign-off   -4.0    -4    -4.0    0         0      10,240      `third_pass`_
+repair_third       e594ea5           det. rt.   n/m     n/m   n/m     n/a       1,636  n/m         `route_repair`_
+repair_padded      e594ea5           det. rt.   n/m     n/m   n/m     n/a       1,735  n/m         `route_repair`_
 =================  ================  =========  ======  ====  ======  ========  =====  ==========  ================
 
 .. _place_trial: place_trial.rst
@@ -27,3 +30,4 @@ third_pass         e594ea5           sign-off   -4.0    -4    -4.0    0         
 .. _clock_tree: clock_tree.rst
 .. _first_pass: first_pass.rst
 .. _third_pass: third_pass.rst
+.. _route_repair: route_repair.rst
