@@ -203,3 +203,23 @@ The run was stopped after two iterations (2 h 8 min).
 The stage now takes the double-spacing rules off every net before detailed routing. The old wires
 met them and so meet the plain rules too, and sign-off's deck has no such rule. The padding and
 the neighbour nets stay, since they cost little.
+
+Fifth attempt: without the double-spacing rules
+-----------------------------------------------
+
+The same repair (109 cells added, 8 resized, 132 neighbours, 590 nets to route), with the rules
+taken off 565 tree nets. The first iteration took 20 minutes instead of 50, and M1 and M2 spacing
+fell from 538 and 1,095 markers to 3 and 42:
+
+==========================  ================  ================
+After the first iteration   Fourth attempt    Fifth attempt
+==========================  ================  ================
+violations                  4,014             2,364
+M1 spacing                  538               3
+M2 spacing                  1,095             42
+M2 and M3 shorts            365 and 371       358 and 372
+time                        50 min            20 min
+==========================  ================  ================
+
+The shorts and end-of-line markers left are the kind that a full route clears in its next
+iterations.
