@@ -223,3 +223,37 @@ time                        50 min            20 min
 
 The shorts and end-of-line markers left are the kind that a full route clears in its next
 iterations.
+
+The route then converged: 2,364, 113, 77, 5, 5 and 0 violations after six iterations, 42
+minutes of detailed routing at 32 GB, and the stage wrote its database, final report and GDS
+(``make repair``, rc 0). ``signoff run`` on that database (started with ``--record``; its
+``runs/signoff.csv`` was not kept, see below) and the project's clock-lead check gave:
+
+==========================================  ==========================  ==========================
+Item                                        Third pass                  Fifth repair attempt
+==========================================  ==========================  ==========================
+router violations                           0                           0
+setup ``func`` SS                           -4.0 ps, 1 endpoint         -0.01 ps, 1 endpoint (same
+                                                                        path)
+hold ``func`` FF                            met                         -13.0 ps, 1 endpoint
+hold ``shift`` FF                           -4.0 ps, 17 endpoints       -13.2 ps, 2 endpoints
+signal slew (limit 320 ps)                  1 pin at 320.9 ps           met
+macro clock lead (own check)                3 of 11 missed              1 of 11 missed (address
+                                                                        table, 45.1 ps slow)
+nets without parasitics                     0                           20
+LVS opens                                   0                           20
+==========================================  ==========================  ==========================
+
+The new hold miss runs from ``u_egress.hdr_out_tdata[53]`` into the scan input of
+``u_ctrl_regs.access_addr[7]``, one of the two registers that the trunk split moved onto a new
+leaf buffer. The functional session repaired hold right after the split, when the new clock net
+had no parasitics, so the later clock was not seen. The address table's lead rose from 36.3 to
+45.1 ps at the slow corner, from the same kind of shift on its feeding registers.
+
+The 20 open nets are nets of the functional session's slew repair (``wire23992/Y`` does not reach
+``place13652/A``, and 19 more). The incremental global route takes only nets that change after it
+starts, and these were made in the session before, so they got no guide and the router left them
+unrouted. The stage now touches every net that it routes again (one pin taken off and put back)
+after the incremental global route starts. That fix has not been run. The database has opens, so
+it is not used for sign-off, and the base stays on the third pass. The remaining checks of that
+sign-off run were not waited for.

@@ -22,6 +22,7 @@ third_pass_grt     e594ea5           glob. rt.  -17.1   -17   +17.5   0         
 third_pass         e594ea5           sign-off   -4.0    -4    -4.0    0         0      10,240      `third_pass`_
 repair_third       e594ea5           det. rt.   n/m     n/m   n/m     n/a       1,636  n/m         `route_repair`_
 repair_padded      e594ea5           det. rt.   n/m     n/m   n/m     n/a       1,735  n/m         `route_repair`_
+repair_no_ndr      e594ea5           sign-off   -0.01   0     -13.0   n/a       0      n/m         `route_repair`_
 =================  ================  =========  ======  ====  ======  ========  =====  ==========  ================
 
 .. _place_trial: place_trial.rst

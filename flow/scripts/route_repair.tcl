@@ -378,6 +378,17 @@ dict for {name flag} $changed_cells {
     }
   }
 }
+# The incremental global route takes only the nets that changed after it started, and nets that
+# the functional session made (its slew buffers' nets among them) changed before. In the fifth
+# attempt 20 such nets got no guide, were left unrouted and showed as opens in LVS. Each net to
+# be routed again is therefore touched here by taking one pin off it and putting it back.
+dict for {name flag} $rerouted {
+  set net [$block findNet $name]
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm eq ""} continue
+  $iterm disconnect
+  $iterm connect $net
+}
 puts "repair: $added cells added, $removed removed, $resized resized, $moved moved, [dict size $neighbours] neighbours, [dict size $rerouted] nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 
