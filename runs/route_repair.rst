@@ -257,3 +257,8 @@ unrouted. The stage now touches every net that it routes again (one pin taken of
 after the incremental global route starts. That fix has not been run. The database has opens, so
 it is not used for sign-off, and the base stays on the third pass. The remaining checks of that
 sign-off run were not waited for.
+
+Next attempt: the functional session repairs hold with the split clock nets at zero wire load.
+Giving the stage's new nets estimated parasitics (placement estimate for every net, then the
+final report's SPEF read again over the old ones) before each repair would let it see the later
+clock. Neither that nor the touch of rerouted nets has been run.

@@ -16,10 +16,12 @@ commit bc01802): a routed GDS with no router violation, DRC or LVS error, which 
 misses by little. Setup misses by 4.0 ps on one endpoint, shift-mode hold by 4.0 ps at FF on 17
 endpoints, signal slew by 0.9 ps on one pin, clock-pin slew at TT on 22 pins that the tree hung on
 trunk nets, and 3 of 11 macros lie outside the macro clock lead bar. Each is listed in
-`signoff/pending`. The repair stage on the routed database (`make repair`) fixes all of them
-before routing, but its incremental detailed route has not converged on this block
-([record](runs/route_repair.rst)), so `make signoff` still signs off the full flow's routed
-database. The revision `mre_engine_eco` carries both functional changes
+`signoff/pending`. The repair stage on the routed database (`make repair`) now routes clean (0
+router violations in 42 minutes, once the tree's double-spacing rules are taken off), and on its
+fifth attempt sign-off saw setup at -0.01 ps, signal slew met and 1 of 11 macro leads missed, but
+hold at -13.0 ps on one new path and 20 nets left unrouted, which LVS reports as opens
+([record](runs/route_repair.rst)). The fix for the unrouted nets is written but has not run, so
+`make signoff` still signs off the full flow's routed database. The revision `mre_engine_eco` carries both functional changes
 of the specification's Revisions section. Its bench, coverage and mutant checks pass on the
 patched RTL, and its two steps were placed on the third pass's routed base (161 and 69 cells
 added, none moved, each proved equal to its netlist by the project's own ABC proof, scan shift
