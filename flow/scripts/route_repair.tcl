@@ -30,16 +30,6 @@ proc read_mode {mode spef} {
   }
 }
 
-# Nets that the stage makes have no parasitics in the SPEF. Every net is estimated from placement
-# and the SPEF is read again over the old ones. In the fifth attempt the hold repair ran with a
-# split clock net at zero wire load and missed by 13 ps after routing.
-proc estimate_new_nets {spef} {
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-
 proc report_mode {label} {
   puts "repair: $label"
   report_worst_slack -max -digits 1
@@ -172,9 +162,7 @@ if {$step eq "func"} {
     }
     puts "repair: $split_count clock nets split"
 
-    estimate_new_nets $spef
-
-  # Macro clock lead
+    # Macro clock lead
     # The macro clock pins should lead the registers that drive them by 15 to 45 ps at both corners.
     # After routing, the long wires to the macro taps left some 48 to 61 ps ahead at the slow corner
     # and 25 to 34 ps at the fast one. A BUFx2 stage ahead of the gate takes about 17 ps off the slow
@@ -254,8 +242,6 @@ if {$step eq "func"} {
     }
   }
 
-  estimate_new_nets $spef
-
   # Functional mode, with the scan enable free, so that scan paths are timed at the core clock
   # too. The slew limit is 320 ps at every corner, and the routed fan-out of the ingress beat
   # register overshot it by up to 51 ps, so the repair works to a fifth below the limit.
@@ -273,7 +259,6 @@ close $state
 global_route -start_incremental
 
 read_mode shift $spef
-estimate_new_nets $spef
 report_mode "shift before"
 unset_case_analysis [get_ports scan_en]
 set_dont_use $::env(DONT_USE_CELLS)
