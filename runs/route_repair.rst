@@ -258,7 +258,18 @@ after the incremental global route starts. That fix has not been run. The databa
 it is not used for sign-off, and the base stays on the third pass. The remaining checks of that
 sign-off run were not waited for.
 
-Next attempt: the functional session repairs hold with the split clock nets at zero wire load.
-Giving the stage's new nets estimated parasitics (placement estimate for every net, then the
-final report's SPEF read again over the old ones) before each repair would let it see the later
-clock. Neither that nor the touch of rerouted nets has been run.
+The rest of that sign-off run (SIGNOFF FAIL, 22 checks passed) also read the clock-pin slew at TT
+within its 60 ps limit, so the trunk split cured the third pass's 22 pins, and DRC, IR drop,
+gatesim, rtl and equiv passed. It failed routing, LVS and parasitics on the 20 open nets,
+slack as above, and clocks and electrical only because their pending rows had nothing left under
+them on this database.
+
+Sixth attempt: the functional session had repaired hold with the split clock nets at zero wire
+load. The stage was changed to estimate every net from placement and read the SPEF again over the
+old nets before each repair, which on gcd gave the new net its estimate and the old nets their
+SPEF. On the block, the next ``insert_buffer`` (the first macro delay stage) stopped with::
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+That change was reverted. The touch of rerouted nets, which should route the 20 nets, has not
+been run.

@@ -23,6 +23,7 @@ third_pass         e594ea5           sign-off   -4.0    -4    -4.0    0         
 repair_third       e594ea5           det. rt.   n/m     n/m   n/m     n/a       1,636  n/m         `route_repair`_
 repair_padded      e594ea5           det. rt.   n/m     n/m   n/m     n/a       1,735  n/m         `route_repair`_
 repair_no_ndr      e594ea5           sign-off   -0.01   0     -13.0   n/a       0      n/m         `route_repair`_
+repair_estimate    e594ea5           repair     n/a     n/a   n/a     n/a       n/a    n/a         `route_repair`_
 =================  ================  =========  ======  ====  ======  ========  =====  ==========  ================
 
 .. _place_trial: place_trial.rst
