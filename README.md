@@ -18,7 +18,8 @@ endpoints, signal slew by 0.9 ps on one pin, clock-pin slew at TT on 22 pins tha
 trunk nets, and 3 of 11 macros lie outside the macro clock lead bar. Each is listed in
 `signoff/pending`. The repair stage on the routed database (`make repair`) now routes clean (0
 router violations in 42 minutes, once the tree's double-spacing rules are taken off), and on its
-fifth attempt sign-off saw setup at -0.01 ps, signal slew met and 1 of 11 macro leads missed, but
+fifth attempt sign-off saw setup at -0.01 ps, signal and clock-pin slew met, DRC and IR drop passing
+and 1 of 11 macro leads missed, but
 hold at -13.0 ps on one new path and 20 nets left unrouted, which LVS reports as opens
 ([record](runs/route_repair.rst)). The fix for the unrouted nets is written but has not run, so
 `make signoff` still signs off the full flow's routed database. The revision `mre_engine_eco` carries both functional changes
