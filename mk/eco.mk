@@ -156,12 +156,13 @@ check-eco-scan-shift: eco-place
 # tree steps, with the nets of both steps routed again. Then the flow's final report and GDS. The
 # base's constraints serve the revision unchanged.
 ECO_REPAIR_RUN = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl MRE_REPAIR_CLOCKS=0 \
+	MRE_REPAIR_KEEP_PLACEMENT=1 \
 	MRE_REPAIR_NETS="$(abspath $(ECO_RESULTS)/eco_nets_step1.txt $(ECO_RESULTS)/eco_nets_step2.txt)"
 
 eco-route: eco-place
 	@set -e; \
 	sum=$$( sha256sum $(ECO_RESULTS)/6_eco_step2.odb $(ECO_RESULTS)/eco_nets_step1.txt $(ECO_RESULTS)/eco_nets_step2.txt \
-		$(ECO_BASE_SDC) $(ECO_BASE_SPEF) flow/scripts/route_repair.tcl | sha256sum | cut -d ' ' -f 1); \
+		$(ECO_BASE_SDC) $(ECO_BASE_SPEF) flow/scripts/route_repair.tcl flow/scripts/merge_spef.py | sha256sum | cut -d ' ' -f 1); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/6_final.sha256 2>/dev/null)" = "$$sum" ]; then \
 		echo "eco-route: up to date"; \
 		exit 0; \
@@ -170,6 +171,9 @@ eco-route: eco-place
 	cp $(ECO_RESULTS)/6_eco_step2.odb $(ECO_RESULTS)/6_2_repair_in.odb; \
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_2_repair_in.sdc; \
 	cp $(ECO_BASE_SPEF) $(ECO_RESULTS)/6_2_repair_before.spef; \
+	$(ECO_REPAIR_RUN) MRE_REPAIR_STEP=clocks RUN_LOG_NAME_STEM=6_eco_repair_clocks; \
+	$(MERGE_SPEF) --base $(ECO_RESULTS)/6_2_repair_before.spef --estimate $(ECO_RESULTS)/6_2_repair_estimate.spef \
+		--nets $(ECO_RESULTS)/6_2_repair_clock_nets.txt --out $(ECO_RESULTS)/6_2_repair_merged.spef; \
 	$(ECO_REPAIR_RUN) MRE_REPAIR_STEP=func RUN_LOG_NAME_STEM=6_eco_repair_func; \
 	$(ECO_REPAIR_RUN) MRE_REPAIR_STEP=shift RUN_LOG_NAME_STEM=6_eco_repair_shift; \
 	cp $(ECO_RESULTS)/6_2_repair.odb $(ECO_RESULTS)/6_1_fill.odb; \

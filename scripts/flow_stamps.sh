@@ -27,7 +27,7 @@ inputs() {
     cts) printf '%s\n' flow/scripts/clock_tree_*.tcl ;;
     route) printf '%s\n' flow/scripts/global_route_*.tcl ;;
     final) printf '%s\n' flow/scripts/final_*.tcl ;;
-    repair) printf '%s\n' flow/scripts/route_repair.tcl ;;
+    repair) printf '%s\n' flow/scripts/route_repair.tcl flow/scripts/merge_spef.py ;;
   esac | sort
 }
 

@@ -2,11 +2,10 @@
 # session of its own, and the database is read without the flow's constraints.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-if {$::env(MRE_REPAIR_STEP) eq "func"} {
-  read_db $::env(RESULTS_DIR)/6_2_repair_in.odb
-} else {
-  read_db $::env(RESULTS_DIR)/6_2_repair_func.odb
-}
+# Three sessions: clocks (the tree's own repairs), func and shift. Each starts from the database
+# that the one before it wrote.
+set step $::env(MRE_REPAIR_STEP)
+read_db $::env(RESULTS_DIR)/[dict get {clocks 6_2_repair_in func 6_2_repair_clocks shift 6_2_repair_func} $step].odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(PLATFORM_DIR)/fastroute.tcl
 set block [ord::get_db_block]
@@ -19,7 +18,13 @@ set constraints [file dirname $::env(MRE_SDC_FILE)]
 # then fails its connectivity check on nets that the repair never touched. Nets that the repair
 # creates carry no parasitics until they are routed, so the new cells are placed beside the pins
 # that they drive.
+# The clock session's new nets are the exception: their parasitics are estimated from placement
+# and merged into the extraction (below).
 set spef $::env(RESULTS_DIR)/6_2_repair_before.spef
+set merged_spef $::env(RESULTS_DIR)/6_2_repair_merged.spef
+if {$step ne "clocks"} {
+  set spef $merged_spef
+}
 
 proc read_mode {mode spef} {
   set ::clock_tree_built 1
@@ -27,6 +32,26 @@ proc read_mode {mode spef} {
   set_propagated_clock [all_clocks]
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
+  }
+}
+
+# The revision keeps every cell of the base where and as it is: the repair may add cells and size
+# its own, but not size, move or remove an old one. Cells that the revision's two steps added are
+# named eco_step*.
+proc keep_base_cells {block} {
+  set ::kept {}
+  if {![info exists ::env(MRE_REPAIR_KEEP_PLACEMENT)] || !$::env(MRE_REPAIR_KEEP_PLACEMENT)} return
+  foreach inst [$block getInsts] {
+    if {[string match eco_step* [$inst getName]] || [[$inst getMaster] isFiller]} continue
+    $inst setDoNotTouch 1
+    lappend ::kept $inst
+  }
+  puts "repair: [llength $::kept] cells of the base kept as they are"
+}
+
+proc release_base_cells {} {
+  foreach inst $::kept {
+    $inst setDoNotTouch 0
   }
 }
 
@@ -63,16 +88,19 @@ proc net_state {block} {
   return $state
 }
 
-set step $::env(MRE_REPAIR_STEP)
 set state_file $::env(RESULTS_DIR)/6_2_repair_base.txt
+set estimate_spef $::env(RESULTS_DIR)/6_2_repair_estimate.spef
+set new_nets_file $::env(RESULTS_DIR)/6_2_repair_clock_nets.txt
 
-# The functional session writes what the routed database held before any change.
-if {$step eq "func"} {
+# The clock session writes what the routed database held before any change.
+if {$step eq "clocks"} {
   read_mode func $spef
   report_mode "func before"
   remove_fillers
+  set cells_start [cell_state $block]
+  set nets_start [net_state $block]
   set state [open $state_file w]
-  puts $state [list [cell_state $block] [net_state $block]]
+  puts $state [list $cells_start $nets_start]
   close $state
 
   set_dont_use $::env(DONT_USE_CELLS)
@@ -242,12 +270,49 @@ if {$step eq "func"} {
     }
   }
 
-  # Functional mode, with the scan enable free, so that scan paths are timed at the core clock
-  # too. The slew limit is 320 ps at every corner, and the routed fan-out of the ingress beat
-  # register overshot it by up to 51 ps, so the repair works to a fifth below the limit.
+  write_db $::env(RESULTS_DIR)/6_2_repair_clocks.odb
+
+  # Parasitics of the nets that this session made or changed
+  # The extraction read above knows none of them. In the fifth attempt the hold repair that
+  # followed saw the split leaf nets with no wire, and u_ctrl_regs.access_addr[7], moved behind a
+  # split buffer, missed hold by 13.0 ps at the fast corner after routing, against the 8 ps margin
+  # that the repair had left. Their parasitics are estimated here from placement, with the clock
+  # wire on M5 as the tree was built, and merge_spef.py puts them in place of the extraction's for
+  # those nets alone. The estimate is made last, since a resizer edit after it in the same session
+  # stops with EST-0104 (sixth attempt).
+  set new_nets [open $new_nets_file w]
+  set count 0
+  dict for {name pins} [net_state $block] {
+    if {[llength $pins] < 2} continue
+    if {![dict exists $nets_start $name] || [dict get $nets_start $name] ne $pins} {
+      puts $new_nets $name
+      incr count
+    }
+  }
+  close $new_nets
+  puts "repair: $count nets made or changed by the clock steps"
+  file delete $estimate_spef
+  if {$count} {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement -spef_file $estimate_spef
+  }
+  puts "repair: clocks written"
+  exit
+}
+
+# Functional mode, with the scan enable free, so that scan paths are timed at the core clock too.
+# The slew limit is 320 ps at every corner, and the routed fan-out of the ingress beat register
+# overshot it by up to 51 ps, so the repair works to a fifth below the limit.
+if {$step eq "func"} {
+  read_mode func $spef
+  report_mode "func after the clock steps"
+  set_dont_use $::env(DONT_USE_CELLS)
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+  keep_base_cells $block
   repair_design -slew_margin 20 -cap_margin 10 -verbose
   repair_timing -setup -setup_margin 8 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 8 -verbose
+  release_base_cells
   write_db $::env(RESULTS_DIR)/6_2_repair_func.odb
   puts "repair: func written"
   exit
@@ -263,7 +328,9 @@ report_mode "shift before"
 unset_case_analysis [get_ports scan_en]
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+keep_base_cells $block
 repair_timing -hold -hold_margin 8 -verbose
+release_base_cells
 
 # Only new and resized cells may move, so every other cell is locked while they are legalized.
 set locked {}
@@ -312,10 +379,26 @@ dict for {name state} [cell_state $block] {
   }
 }
 set removed 0
+set base_changed {}
 dict for {name state} $cells_before {
-  if {[$block findInst $name] eq "NULL"} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
     incr removed
+    lappend base_changed "$name removed"
+  } elseif {[list [$inst getLocation] [[$inst getMaster] getName]] ne $state} {
+    lappend base_changed "$name [$inst getLocation] [[$inst getMaster] getName], was $state"
   }
+}
+# The revision stops here, before any routing, if an old cell of the base has changed.
+if {[info exists ::env(MRE_REPAIR_KEEP_PLACEMENT)] && $::env(MRE_REPAIR_KEEP_PLACEMENT)} {
+  set base_changed [lsearch -all -inline -not $base_changed eco_step*]
+  if {[llength $base_changed]} {
+    foreach line [lrange $base_changed 0 19] {
+      puts "repair: base cell changed: $line"
+    }
+    error "repair: [llength $base_changed] cells of the base were moved, resized or removed"
+  }
+  puts "repair: no cell of the base moved, resized or removed"
 }
 # The revision's own edits were made before this stage, so their nets are named in files.
 set rerouted [dict create]
