@@ -63,8 +63,14 @@ gds: final
 # repaired in a session of its own, and only the nets that the repair changed are routed again.
 REPAIR_WORK = $(FLOW_WORK)/results/asap7/mre_engine/repaired
 REPAIR_RUN = $(ORFS) FLOW_VARIANT=repaired run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl
-# estimated parasitics of the nets that the clock session made, in place of the extraction's
-MERGE_SPEF = python3 flow/scripts/merge_spef.py
+# estimated parasitics of the nets that the clock session made, in place of the extraction's, for
+# each corner; $(1) is the results folder
+define merge_spef
+	for corner in slow fast; do \
+		python3 flow/scripts/merge_spef.py --base $(1)/6_2_repair_before.spef --estimate $(1)/6_2_repair_estimate_$$corner.spef \
+			--nets $(1)/6_2_repair_clock_nets.txt --out $(1)/6_2_repair_merged_$$corner.spef || exit 1; \
+	done
+endef
 # The base is signed off on the full flow's routed database until the repair stage gives a routed
 # database with no router violation.
 FINAL_RESULTS = $(RESULTS)
@@ -79,9 +85,7 @@ repair: final
 	test -f $(REPAIR_WORK)/6_2_repair_in.sdc || cp $(RESULTS)/6_final.sdc $(REPAIR_WORK)/6_2_repair_in.sdc
 	test -f $(REPAIR_WORK)/6_2_repair_before.spef || cp $(RESULTS)/6_final.spef $(REPAIR_WORK)/6_2_repair_before.spef
 	test -f $(REPAIR_WORK)/6_2_repair_clocks.odb || $(REPAIR_RUN) MRE_REPAIR_STEP=clocks RUN_LOG_NAME_STEM=6_2_repair_clocks
-	test -f $(REPAIR_WORK)/6_2_repair_merged.spef || $(MERGE_SPEF) --base $(REPAIR_WORK)/6_2_repair_before.spef \
-		--estimate $(REPAIR_WORK)/6_2_repair_estimate.spef --nets $(REPAIR_WORK)/6_2_repair_clock_nets.txt \
-		--out $(REPAIR_WORK)/6_2_repair_merged.spef
+	$(call merge_spef,$(REPAIR_WORK))
 	test -f $(REPAIR_WORK)/6_2_repair_func.odb || $(REPAIR_RUN) MRE_REPAIR_STEP=func RUN_LOG_NAME_STEM=6_2_repair_func
 	test -f $(REPAIR_WORK)/6_2_repair.odb || $(REPAIR_RUN) MRE_REPAIR_STEP=shift RUN_LOG_NAME_STEM=6_2_repair_shift
 	cp $(REPAIR_WORK)/6_2_repair.odb $(REPAIR_WORK)/6_1_fill.odb

@@ -172,8 +172,7 @@ eco-route: eco-place
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_2_repair_in.sdc; \
 	cp $(ECO_BASE_SPEF) $(ECO_RESULTS)/6_2_repair_before.spef; \
 	$(ECO_REPAIR_RUN) MRE_REPAIR_STEP=clocks RUN_LOG_NAME_STEM=6_eco_repair_clocks; \
-	$(MERGE_SPEF) --base $(ECO_RESULTS)/6_2_repair_before.spef --estimate $(ECO_RESULTS)/6_2_repair_estimate.spef \
-		--nets $(ECO_RESULTS)/6_2_repair_clock_nets.txt --out $(ECO_RESULTS)/6_2_repair_merged.spef; \
+	$(call merge_spef,$(ECO_RESULTS)); \
 	$(ECO_REPAIR_RUN) MRE_REPAIR_STEP=func RUN_LOG_NAME_STEM=6_eco_repair_func; \
 	$(ECO_REPAIR_RUN) MRE_REPAIR_STEP=shift RUN_LOG_NAME_STEM=6_eco_repair_shift; \
 	cp $(ECO_RESULTS)/6_2_repair.odb $(ECO_RESULTS)/6_1_fill.odb; \

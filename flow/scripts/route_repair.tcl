@@ -20,40 +20,29 @@ set constraints [file dirname $::env(MRE_SDC_FILE)]
 # that they drive.
 # The clock session's new nets are the exception: their parasitics are estimated from placement
 # and merged into the extraction (below).
+# The estimate is written for each corner, as 6_2_repair_estimate_CORNER.spef, and so is the merge.
 set spef $::env(RESULTS_DIR)/6_2_repair_before.spef
-set merged_spef $::env(RESULTS_DIR)/6_2_repair_merged.spef
 if {$step ne "clocks"} {
-  set spef $merged_spef
+  set spef $::env(RESULTS_DIR)/6_2_repair_merged_%s.spef
 }
 
+# A name with %s is the file of each corner.
 proc read_mode {mode spef} {
   set ::clock_tree_built 1
   read_sdc [file join $::constraints mre_engine_$mode.sdc]
   set_propagated_clock [all_clocks]
   foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [format $spef $corner]
   }
 }
 
-# The revision keeps every cell of the base where and as it is: the repair may add cells and size
-# its own, but not size, move or remove an old one. Cells that the revision's two steps added are
-# named eco_step*.
-proc keep_base_cells {block} {
-  set ::kept {}
-  if {![info exists ::env(MRE_REPAIR_KEEP_PLACEMENT)] || !$::env(MRE_REPAIR_KEEP_PLACEMENT)} return
-  foreach inst [$block getInsts] {
-    if {[string match eco_step* [$inst getName]] || [[$inst getMaster] isFiller]} continue
-    $inst setDoNotTouch 1
-    lappend ::kept $inst
-  }
-  puts "repair: [llength $::kept] cells of the base kept as they are"
-}
-
-proc release_base_cells {} {
-  foreach inst $::kept {
-    $inst setDoNotTouch 0
-  }
-}
+# The revision keeps every cell of the base in its place: the repair may add cells, size its own
+# and swap the threshold voltage of an old cell, which keeps its outline, but not move, remove or
+# otherwise resize an old one. Cells that the revision's two steps added are named eco_step*.
+# dont_touch cannot serve: with it on the old cells, the hold repair stopped with RSZ-3009 at its
+# first buffer (tried on the base's tree database).
+set ::keep_placement [expr {[info exists ::env(MRE_REPAIR_KEEP_PLACEMENT)] && $::env(MRE_REPAIR_KEEP_PLACEMENT)}]
+set ::setup_moves [expr {$::keep_placement ? {-sequence vt_swap,buffer,clone,split} : {}}]
 
 proc report_mode {label} {
   puts "repair: $label"
@@ -291,7 +280,7 @@ if {$step eq "clocks"} {
   }
   close $new_nets
   puts "repair: $count nets made or changed by the clock steps"
-  file delete $estimate_spef
+  file delete {*}[glob -nocomplain $::env(RESULTS_DIR)/6_2_repair_estimate*.spef]
   if {$count} {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement -spef_file $estimate_spef
@@ -308,11 +297,9 @@ if {$step eq "func"} {
   report_mode "func after the clock steps"
   set_dont_use $::env(DONT_USE_CELLS)
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-  keep_base_cells $block
   repair_design -slew_margin 20 -cap_margin 10 -verbose
-  repair_timing -setup -setup_margin 8 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 8 -repair_tns 100 {*}$::setup_moves -verbose
   repair_timing -hold -hold_margin 8 -verbose
-  release_base_cells
   write_db $::env(RESULTS_DIR)/6_2_repair_func.odb
   puts "repair: func written"
   exit
@@ -328,16 +315,34 @@ report_mode "shift before"
 unset_case_analysis [get_ports scan_en]
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-keep_base_cells $block
 repair_timing -hold -hold_margin 8 -verbose
-release_base_cells
+
+# An old cell of the revision that the repair gave another outline takes its old master back, with
+# its name in the log, since the placer would have to move it.
+if {$::keep_placement} {
+  set restored 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match eco_step* $name] || ![dict exists $cells_before $name]} continue
+    set old_master [[ord::get_db] findMaster [lindex [dict get $cells_before $name] 1]]
+    set master [$inst getMaster]
+    if {$master eq $old_master} continue
+    if {[$master getWidth] != [$old_master getWidth] || [$master getHeight] != [$old_master getHeight]} {
+      puts "repair: $name back from [$master getName] to [$old_master getName], which keeps its outline"
+      $inst swapMaster $old_master
+      incr restored
+    }
+  }
+  puts "repair: $restored old cells given their old master back"
+}
 
 # Only new and resized cells may move, so every other cell is locked while they are legalized.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name]} continue
-  if {[lindex [dict get $cells_before $name] 1] ne [[$inst getMaster] getName]} continue
+  if {!$::keep_placement && [lindex [dict get $cells_before $name] 1] ne [[$inst getMaster] getName]} continue
+  if {$::keep_placement && [string match eco_step* $name]} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -385,20 +390,20 @@ dict for {name state} $cells_before {
   if {$inst eq "NULL"} {
     incr removed
     lappend base_changed "$name removed"
-  } elseif {[list [$inst getLocation] [[$inst getMaster] getName]] ne $state} {
-    lappend base_changed "$name [$inst getLocation] [[$inst getMaster] getName], was $state"
+  } elseif {[$inst getLocation] ne [lindex $state 0]} {
+    lappend base_changed "$name moved to [$inst getLocation] from [lindex $state 0]"
   }
 }
-# The revision stops here, before any routing, if an old cell of the base has changed.
-if {[info exists ::env(MRE_REPAIR_KEEP_PLACEMENT)] && $::env(MRE_REPAIR_KEEP_PLACEMENT)} {
+# The revision stops here, before any routing, if an old cell has moved or gone.
+if {$::keep_placement} {
   set base_changed [lsearch -all -inline -not $base_changed eco_step*]
   if {[llength $base_changed]} {
     foreach line [lrange $base_changed 0 19] {
-      puts "repair: base cell changed: $line"
+      puts "repair: old cell changed: $line"
     }
-    error "repair: [llength $base_changed] cells of the base were moved, resized or removed"
+    error "repair: [llength $base_changed] old cells were moved or removed"
   }
-  puts "repair: no cell of the base moved, resized or removed"
+  puts "repair: no old cell moved or removed"
 }
 # The revision's own edits were made before this stage, so their nets are named in files.
 set rerouted [dict create]
