@@ -112,6 +112,75 @@ foreach corner {slow fast} {
     [mean_clock_arrival clk_core $corner] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
+# Depth of the tree: the stages on each register's clock path, counted from the port, as tree
+# buffers ahead of its clock gate, delay-chain cells, and buffers after the gate; and the clock
+# arrival at the gates' own clock pins. Figures only, for the tree's run records.
+proc clock_stages {iterm} {
+  set stages {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match clock_delay_* [$inst getName]] || [string match macro_delay_* [$inst getName]]} {
+      lappend stages D
+      set input [$inst findITerm A]
+    } elseif {[string match ICG* $master]} {
+      lappend stages G
+      set input [$inst findITerm CLK]
+    } else {
+      lappend stages B
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return [lreverse $stages]
+}
+proc median {values} {
+  set values [lsort -integer $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+set ahead {}
+set chains {}
+set after {}
+set ungated {}
+dict for {pin corners} [dict get $arrivals clk_core] {
+  set stages [join [clock_stages [sta::sta_to_db_pin $pin]] ""]
+  set gate [string last G $stages]
+  if {$gate < 0} {
+    lappend ungated [regexp -all B $stages]
+    continue
+  }
+  lappend ahead [regexp -all B [string range $stages 0 $gate]]
+  lappend chains [regexp -all D [string range $stages 0 $gate]]
+  lappend after [regexp -all B [string range $stages $gate end]]
+}
+foreach {label values} [list "buffers ahead of the gate" $ahead "delay cells ahead of the gate" $chains \
+                          "buffers after the gate" $after "buffers of ungated registers" $ungated] {
+  if {![llength $values]} continue
+  puts [format "INFO tree_depth %s: min %d median %d max %d over %d registers" $label \
+    [tcl::mathfunc::min {*}$values] [median $values] [tcl::mathfunc::max {*}$values] [llength $values]]
+}
+foreach corner {slow fast} {
+  set times {}
+  foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins [get_full_name $gate]/CLK] vertices] 0] rise]
+    if {[dict exists $arrival clk_core]} {
+      lappend times [sta::time_sta_ui [dict get $arrival clk_core $corner]]
+    }
+  }
+  if {[llength $times]} {
+    set sum 0.0
+    foreach time $times {
+      set sum [expr {$sum + $time}]
+    }
+    puts [format "INFO gate_arrival %s mean %.1f min %.1f max %.1f ps over %d clk_core gates" $corner \
+      [expr {$sum / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
+  }
+}
+
 # lead of each macro over the registers that feed it
 set macros {}
 foreach master [::clock_arrival::macros] {
