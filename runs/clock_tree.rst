@@ -84,3 +84,47 @@ Global route of the regrouped tree::
 
 Not done here: these figures rest on placement and global-route parasitics only. The balanced
 tree went on to detailed routing and sign-off in the first full pass.
+
+Depth of the tree
+-----------------
+
+Read on the tree database of the third pass's flow, rebuilt unchanged from a clean checkout (RTL
+e594ea5, flow of commit bc01802; ``4_cts.odb``), with ``make check-clock-lead`` at
+``MRE_LEAD_STAGE=4_cts``, that is with the flow's placement estimate and the clock wire on M5,
+before any routing::
+
+   stage 4_cts, 11288 clk_core registers
+   INFO insertion_delay slow mean 479.0 min 436.7 max 518.6 ps
+   INFO insertion_delay fast mean 286.3 min 261.2 max 319.6 ps
+   INFO tree_depth buffers ahead of the gate: min 5 median 9 max 13 over 10397 registers
+   INFO tree_depth delay cells ahead of the gate: min 0 median 2 max 4 over 10397 registers
+   INFO tree_depth buffers after the gate: min 2 median 2 max 5 over 10397 registers
+   INFO tree_depth buffers of ungated registers: min 14 median 14 max 14 over 891 registers
+   INFO gate_arrival slow mean 403.9 min 282.8 max 426.5 ps over 266 clk_core gates
+   INFO gate_arrival fast mean 240.4 min 170.2 max 253.9 ps over 266 clk_core gates
+
+Most of the insertion delay lies ahead of the clock gates: nine ``BUFx12`` stages on the median
+path, and at least 283 ps at the slow corner to the earliest gate. The stages after a gate add
+about 50 ps. Four clock paths traced buffer by buffer on the same database show where the stages
+come from:
+
+- The clock port sits on the south edge at (143.2, 0) and the builder's root buffer at the middle
+  of the gates' region, (145.4, 89.1): 91 um of wire that the port's driver takes alone.
+- The builder treats the 255 clock gates as macro sinks, clusters them in fours over up to 176 um
+  (``CTS-0029``), and lays an H-tree over the clusters. A path to a register 29 um from the port,
+  ``u_header_store.g_entry[5].head[59]`` at (125.0, 28.9), climbs to the root, turns east to
+  (180.6, 86.1) and (209.5, 80.2), and comes back by (185.2, 64.0) and (166.3, 52.1) to its gate:
+  about 240 um of tree for a register that sits 30 um from the pin.
+- The builder balances the gate tree against the 891 ungated registers with strings of
+  ``delaybuf_*`` cells (three in a row on the root's east branch, four next to one leaf), and the
+  flow's own chains (``clock_delay_*``, median two a path) then bring each branch up to the latest
+  branch mean, 477.4 ps at the slow corner. The ungated registers get 14 stages for the same
+  reason.
+
+So a shorter tree has to shorten the latest branch, not only remove balancing cells: the chains
+only add delay up to the latest mean. The redesign that this reading points to, not yet built or
+run: a trunk from the south-edge pin up the middle of the core with taps at fixed rows; each clock
+gate on the nearest tap and placed at the centroid of its own registers; the ungated registers on
+leaf buffers off the same taps; the macro gates beside the macro clock pins; and chains only where
+a branch measures short of the mean. Its figures would come from the same check at ``4_cts`` and
+after routing.
