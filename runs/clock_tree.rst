@@ -128,3 +128,10 @@ gate on the nearest tap and placed at the centroid of its own registers; the ung
 leaf buffers off the same taps; the macro gates beside the macro clock pins; and chains only where
 a branch measures short of the mean. Its figures would come from the same check at ``4_cts`` and
 after routing.
+
+One setting was tried toward that on the same placement, in a scratch folder and up to the
+builder's own report only: ``-delay_buffer_derate 0`` and then ``0.01`` added to the tree stage's
+``CTS_ARGS``, to leave the latency balancing to the flow's chains. Both runs still reported the
+builder's 92 balancing buffers (``CTS-0036 inserted 87 delay buffers`` on ``clk_core``, 5 on
+``clk_ctrl``), the same as the base, so that option does not reach them here, and both runs were
+stopped there.
