@@ -135,3 +135,28 @@ builder's own report only: ``-delay_buffer_derate 0`` and then ``0.01`` added to
 builder's 92 balancing buffers (``CTS-0036 inserted 87 delay buffers`` on ``clk_core``, 5 on
 ``clk_ctrl``), the same as the base, so that option does not reach them here, and both runs were
 stopped there.
+
+Trunk trial
+~~~~~~~~~~~
+
+A first trunk was tried on the same placement in a scratch folder, as a tree-stage hook that was
+not committed: a ``BUFx12`` at the clock pin, then a binary H-tree of ``BUFx12`` over the box of
+the 1,146 ``clk_core`` sinks down to 16 taps, each gate and ungated register on its nearest tap,
+and the builder run with ``-clk_nets`` on the taps, the gated nets and ``clk_ctrl`` only. The
+flow's own balancing and repairs followed unchanged. It was stopped during the tree stage's timing
+repair, because its tree was worse on every figure that the stage had printed:
+
+===================================  ==============  ==============
+Figure (tree stage, placement RC)    Builder's tree  Trunk trial
+===================================  ==============  ==============
+branch spread before balancing       73.6 ps slow    176.3 ps slow
+target (latest branch mean)          477.4 ps slow   514.1 ps slow
+register mean                        479.0 ps slow   530.4 ps slow
+delay cells in the branch chains     657             2,497
+macro clock lead                     all positive    7 of 11 negative
+===================================  ==============  ==============
+
+The taps carried from 0 to 160 sinks, so the builder's trees below them came out of very
+different depth, and the macro gates, hung on the nearest early tap, ended up behind the late
+ones. A trunk has to come with taps of even load (sinks shared out by count, not by distance
+alone) and with the macro gates on taps of their own, and it is still to be built.
