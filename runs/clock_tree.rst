@@ -151,8 +151,8 @@ Figure (tree stage, placement RC)    Builder's tree  Trunk trial
 ===================================  ==============  ==============
 branch spread before balancing       73.6 ps slow    176.3 ps slow
 target (latest branch mean)          477.4 ps slow   514.1 ps slow
-register mean                        479.0 ps slow   530.4 ps slow
-delay cells in the branch chains     657             2,497
+register mean (stage's own print)    477.4 ps slow   530.4 ps slow
+delay cells in the branch chains     630             2,475
 macro clock lead                     all positive    7 of 11 negative
 ===================================  ==============  ==============
 
