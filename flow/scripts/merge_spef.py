@@ -170,7 +170,9 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    wanted = [line.strip() for line in open(args.nets) if line.strip() and not line.startswith("#")]
+    # The database escapes brackets of hierarchical names and the SPEF writer escapes more, so
+    # names are compared without their escapes.
+    wanted = [plain(line.strip()) for line in open(args.nets) if line.strip() and not line.startswith("#")]
     base_lines = open(args.base).read().splitlines()
     base_header, body = read_header(base_lines, args.base)
     for key in ("*C_UNIT", "*R_UNIT") + HEADER_KEYS:

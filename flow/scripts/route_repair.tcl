@@ -269,17 +269,32 @@ if {$step eq "clocks"} {
   # wire on M5 as the tree was built, and merge_spef.py puts them in place of the extraction's for
   # those nets alone. The estimate is made last, since a resizer edit after it in the same session
   # stops with EST-0104 (sixth attempt).
-  set new_nets [open $new_nets_file w]
-  set count 0
+  # The revision's own edits were made before this stage, so their nets are named in files and
+  # estimated too.
+  set estimated [dict create]
   dict for {name pins} [net_state $block] {
     if {[llength $pins] < 2} continue
     if {![dict exists $nets_start $name] || [dict get $nets_start $name] ne $pins} {
-      puts $new_nets $name
-      incr count
+      dict set estimated $name 1
     }
   }
+  puts "repair: [dict size $estimated] nets made or changed by the clock steps"
+  foreach nets_name [expr {[info exists ::env(MRE_REPAIR_NETS)] ? $::env(MRE_REPAIR_NETS) : ""}] {
+    set nets_file [open $nets_name]
+    while {[gets $nets_file name] >= 0} {
+      if {[string match "#*" $name] || [dict exists $estimated $name]} continue
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        dict set estimated $name 1
+      }
+    }
+    close $nets_file
+  }
+  set count [dict size $estimated]
+  set new_nets [open $new_nets_file w]
+  puts $new_nets [join [dict keys $estimated] \n]
   close $new_nets
-  puts "repair: $count nets made or changed by the clock steps"
+  puts "repair: $count nets to estimate"
   file delete {*}[glob -nocomplain $::env(RESULTS_DIR)/6_2_repair_estimate*.spef]
   if {$count} {
     set_wire_rc -clock -layer M5
