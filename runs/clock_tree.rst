@@ -169,19 +169,19 @@ The builder clustered the gates in fours over up to 176 um and reported an avera
 are and only added ``-macro_clustering_max_diameter 40 -macro_clustering_size 10`` to the tree
 stage's ``CTS_ARGS`` (scratch folder, tree stage and the clock-lead check at ``4_cts``):
 
-=====================================  ==============  ==============
-Figure (tree stage, placement RC)      Builder's tree  Gate clusters
-=====================================  ==============  ==============
-gate tree path depth (``CTS-0102``)    5               3 to 4
-gate tree mean sink wire (``CTS-0101``)  227 um        238 um
-branch spread before balancing         73.6 ps slow    150.2 ps slow
-target (latest branch mean)            477.4 ps slow   483.3 ps slow
-insertion delay, check (slow mean)     479.0 ps        484.9 ps
-buffers ahead of the gate (median)     9               7
-delay cells ahead of the gate (median) 2               4
-delay cells in the branch chains       630             1,112
-macro clock lead misses at ``4_cts``   6 of 11         1 of 11
-=====================================  ==============  ==============
+==========================================  ==============  ==============
+Figure (tree stage, placement RC)           Builder's tree  Gate clusters
+==========================================  ==============  ==============
+gate tree path depth (``CTS-0102``)         5               3 to 4
+gate tree mean sink wire (``CTS-0101``)     227 um          238 um
+branch spread before balancing              73.6 ps slow    150.2 ps slow
+target (latest branch mean)                 477.4 ps slow   483.3 ps slow
+insertion delay, check (slow mean)          479.0 ps        484.9 ps
+buffers ahead of the gate (median)          9               7
+delay cells ahead of the gate (median)      2               4
+delay cells in the branch chains            630             1,112
+macro clock lead misses at ``4_cts``        6 of 11         1 of 11
+==========================================  ==============  ==============
 
 Shorter gate trees made some branches earlier but not the latest one, so the chains made up the
 difference and the insertion delay did not fall. The macro leads came out better at this stage,
