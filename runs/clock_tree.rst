@@ -186,3 +186,50 @@ macro clock lead misses at ``4_cts``        6 of 11         1 of 11
 Shorter gate trees made some branches earlier but not the latest one, so the chains made up the
 difference and the insertion delay did not fall. The macro leads came out better at this stage,
 but with nearly twice the delay cells the setting was not taken into the flow.
+
+Gate copies
+~~~~~~~~~~~
+
+The branch means before balancing, printed by a probe of the tree stage on the same placement,
+showed which branches set the target. The builder reached the clock gates of large branches early
+(``u_ctrl_regs.u_copy_gate`` at 245.6 ps slow, ``u_ingress.u_beat_gate`` at 259.2 ps) and the
+gates of small ones late (the CAM word gates at 389 to 412 ps), so that their registers met near
+470 ps. A large branch took about 155 ps below its gate (``u_ingress.u_beat_gate``: 560 registers,
+gate at 259.2 ps, registers at 415.0 ps), a 32-register branch about 80 ps. The latest registers
+sat behind small gates that the builder had delayed to meet the large branches.
+
+The third trial copies each clock gate with more than 64 clock pins behind it: the pins are shared
+among the copies by location (slices along the longer side of their box, then five rounds of
+moves to the nearest centre), each copy takes the gate's clock, enable and test-enable nets, and
+each copy and the original are placed at the centroid of their own pins. 30 gates became 110. The
+builder, the flow's balancing and its repairs then ran unchanged, up to global routing, in a
+scratch folder on 4 threads (the flow's runs use 8, so the placer and router figures are not
+exactly those that the flow would give):
+
+==========================================  ==============  ==============
+Figure                                      Builder's tree  Gate copies
+==========================================  ==============  ==============
+builder's balancing buffers (``CTS-0037``)  92              48
+branch spread before balancing, slow        73.6 ps         77.9 ps
+register mean after balancing, slow/fast    477.4/285.5 ps  422.2/252.5 ps
+buffers ahead of the gate (median)          9               7
+buffers of ungated registers                14              10
+delay cells (tree stage)                    657             882
+hold endpoints at the tree stage            7,631           6,971
+cells added by the tree stage's repair      7,663           7,067
+setup WNS after the tree stage              -14.1 ps        +10.8 ps
+hold WNS after the shift-mode repair        +7.5 ps         +10.1 ps
+setup WNS at global route                   -17.1 ps        +1.4 ps
+hold WNS at global route                    +17.5 ps        +18.0 ps
+cells at global route                       69,588          68,501
+global-route overflow                       0               0
+==========================================  ==============  ==============
+
+Slacks are the flow's own, ``func`` with the scan enable left free, setup at the slow corner and
+hold at the fast one, with placement or global-route parasitics. The repair's own count of hold
+buffers (``RSZ-0032``) starts again during a long repair, so the table counts cells instead.
+
+The copies take 55 ps off the insertion delay at the slow corner and 33 ps at the fast one, clear
+the setup miss at global route (the egress output gate's enable from ``hdr_out_tready`` in the
+third pass) and leave about 1,100 fewer cells. The copies are not in the flow yet, and no figure
+after global routing comes from them.
