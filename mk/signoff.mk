@@ -19,6 +19,7 @@ ECO_CHECK_VARS = FINAL_RESULTS=$(ECO_RESULTS) CHECK_WORK=$(CHECK_WORK)/eco ECO_S
 signoff:
 	$(MAKE) final
 	$(MAKE) eco-route
+	$(MAKE) eco-sources
 	@mkdir -p $(CHECK_WORK)/eco
 	@summary=$(CHECK_WORK)/signoff_summary.txt; : > $$summary; \
 	for revision in mre_engine mre_engine_eco; do \
@@ -40,6 +41,7 @@ signoff:
 signoff-record:
 	$(MAKE) final
 	$(MAKE) eco-route
+	$(MAKE) eco-sources
 	signoff run signoff/mre_engine.toml --record
 	signoff run signoff/mre_engine_eco.toml --record
 

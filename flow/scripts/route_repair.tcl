@@ -481,19 +481,57 @@ dict for {name flag} $changed_cells {
     }
   }
 }
-# The incremental global route takes only the nets that changed after it started, and nets that
-# the functional session made (its slew buffers' nets among them) changed before. In the fifth
-# attempt 20 such nets got no guide, were left unrouted and showed as opens in LVS. Each net to
-# be routed again is therefore touched here by taking one pin off it and putting it back.
+# The incremental global route knows only the nets that carry guides from the full route or that
+# are made after it starts. Nets made in the sessions before (the clock steps' nets, the functional
+# repair's buffers' nets, the revision's own nets) have no guide, and taking a pin off and putting
+# it back does not make them known: in the fifth attempt 20 such nets and in the revision's first
+# route 153 were left unrouted. Each net to be routed that has no guide is therefore made again
+# under its own name, with its pins moved over.
+set renewed 0
 dict for {name flag} $rerouted {
-  set net [$block findNet $name]
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm eq ""} continue
-  $iterm disconnect
-  $iterm connect $net
+  set old [$block findNet $name]
+  if {[llength [$old getGuides]]} continue
+  set new [odb::dbNet_create $block "${name}_renew"]
+  $new setSigType [$old getSigType]
+  foreach iterm [$old getITerms] {
+    $iterm disconnect
+    $iterm connect $new
+  }
+  foreach bterm [$old getBTerms] {
+    $bterm disconnect
+    $bterm connect $new
+  }
+  odb::dbNet_destroy $old
+  $new rename $name
+  incr renewed
 }
-puts "repair: $added cells added, $removed removed, $resized resized, $moved moved, [dict size $neighbours] neighbours, [dict size $rerouted] nets routed again"
+puts "repair: $added cells added, $removed removed, $resized resized, $moved moved, [dict size $neighbours] neighbours, [dict size $rerouted] nets routed again, $renewed of them made again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+
+# Every net to be routed must have a guide now, or the router leaves it open.
+set guides_file $::env(RESULTS_DIR)/6_2_repair_guides.txt
+write_guides $guides_file
+set guided [dict create]
+set guides [open $guides_file]
+while {[gets $guides line] >= 0} {
+  set line [string trim $line]
+  if {$line ne "" && $line ni {( )} && [string first " " $line] < 0} {
+    dict set guided $line 1
+  }
+}
+close $guides
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![dict exists $guided [$net getName]]} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "repair: [llength $unguided] nets have no global route, first [lrange $unguided 0 4]"
+}
+puts "repair: every net has a global route"
 
 # The incremental global route leaves guides on every net, so the detailed router takes every net
 # again. Unchanged nets without guides could not be mended where a changed net crowds them.
