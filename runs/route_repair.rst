@@ -273,3 +273,29 @@ SPEF. On the block, the next ``insert_buffer`` (the first macro delay stage) sto
 
 That change was reverted. The touch of rerouted nets, which should route the 20 nets, has not
 been run.
+
+Seventh attempt: parasitics of new nets, and nets the route did not know
+-------------------------------------------------------------------------
+
+Two faults of the fifth attempt were fixed before the seventh.
+
+The hold miss came from nets that the extraction did not know. The clock steps now run in a
+session of their own (``clocks``) that writes its database, then estimates the parasitics of every
+net that it made or changed from placement (clock wire on M5), and ``merge_spef.py`` puts those
+estimates in place of the extraction's for those nets alone, one file for each corner. The
+functional and shift sessions read the merged files. On the revision the same session estimates
+the nets of both functional steps, which the base's extraction has not or has with old pins (452
+nets: 222 replaced, 230 added).
+
+The touch of the fifth attempt (a pin taken off and put back after the incremental global route
+starts) did not route the nets. The revision's first route with it, on the third pass, left 153
+nets open (138 of its 230 own nets, the rest from its functional repair), which sign-off's
+``parasitics`` check listed (``153 of 71436 loaded nets have no or partial parasitics``). A test
+on that database showed the cause: ``write_guides`` after ``global_route -end_incremental`` held no
+guide for a net made in an earlier session, whether a pin was moved or the cell was moved, and
+held one once the net had been made again after the route started. The incremental route knows
+only nets with guides from the full route and nets made while it runs. The stage now makes each
+net to be routed that has no guide again under its own name, and after the global route it stops
+before detailed routing if any net with two or more pins has no guide. That guard was run on the
+revision's repaired database without the renewal and stopped with ``268 nets have no global
+route, first eco_step1_net_1 ...``; with the renewal it passed.
