@@ -119,3 +119,16 @@ The revisions were then placed on this routed database (``make eco-place``): ste
 cells and step 2 adds 69, none moved, removed or resized. Each step is proved equal to its
 synthesized netlist at about 26,950 points by ``eco_diff.py``'s ABC proof (functional mode only),
 and the scan shift passes on all 16 chains of step 2. Neither step is routed.
+
+Rebuilt
+-------
+
+The whole flow was run again from an empty build folder (``make final`` at commit 4412c33, whose
+flow inputs are those of bc01802; 8 threads). Every stage repeated the third pass's own figures
+(detailed routing 25,992 violations after the first iteration, 3,790 after the second, 0 at the
+end, in 1 h 51 min at 31.9 GB), and ``signoff run signoff/mre_engine.toml -j 4`` on the result
+gave the same verdict, SIGNOFF OPEN with 26 checks passed and ``slack``, ``clocks`` and
+``electrical`` open on the same pins and figures (setup -3.98 ps, shift hold -3.98 ps on 17
+endpoints, slew 320.9 ps, clock-pin slew 135.78 ps on 22 pins). Its ``record`` check found all 18
+figures within 2% of ``runs/signoff.csv``. That run took 52 minutes and at most 10.1 GB in one
+process.
