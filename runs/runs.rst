@@ -24,6 +24,10 @@ repair_third       e594ea5           det. rt.   n/m     n/m   n/m     n/a       
 repair_padded      e594ea5           det. rt.   n/m     n/m   n/m     n/a       1,735  n/m         `route_repair`_
 repair_no_ndr      e594ea5           sign-off   -0.01   0     -13.0   n/a       0      n/m         `route_repair`_
 repair_estimate    e594ea5           repair     n/a     n/a   n/a     n/a       n/a    n/a         `route_repair`_
+third_rebuilt      e594ea5           sign-off   -4.0    -4    -4.0    0         0      10,240      `third_pass`_
+tree_gate_copies   e594ea5           glob. rt.  +1.4    0     +18.0   0         n/a    n/m         `clock_tree`_
+eco_open_nets      e594ea5 + eco/    sign-off   n/m     n/m   n/m     n/a       n/m    n/m         `route_repair`_
+eco_revision       e594ea5 + eco/    sign-off   +9.8    0     -1.6    n/a       0      10,274      `eco_revision`_
 =================  ================  =========  ======  ====  ======  ========  =====  ==========  ================
 
 .. _place_trial: place_trial.rst
@@ -33,3 +37,4 @@ repair_estimate    e594ea5           repair     n/a     n/a   n/a     n/a       
 .. _first_pass: first_pass.rst
 .. _third_pass: third_pass.rst
 .. _route_repair: route_repair.rst
+.. _eco_revision: eco_revision.rst
