@@ -209,8 +209,8 @@ domain, and chain 15 holds the control domain followed by core flip-flops behind
 Every chain inverts at each flip-flop, because the kit's scan flip-flops have only a QN output, so
 the pattern tools must use the chain's polarity from its length. In the base, chains hold 731 or
 732 flip-flops, and chain 15 has the lockup latch as well. The revision's 12 new flip-flops join the
-existing chains nearest them, which then hold 731 to 743 (placement of the revision on the third
-full pass). The first two stages of each of the three reset synchronizers are not scanned. The SRAMs
+existing chains nearest them, which then hold 731 to 743, and the shift simulation passes on all 16
+chains of the revision's final netlist. The first two stages of each of the three reset synchronizers are not scanned. The SRAMs
 are held idle while shifting, and the block has no memory test logic of its own.
 
 Power
@@ -222,16 +222,17 @@ grid down to the pins adds to it and must come out of the chip's own budget. Sig
 only, and M8 and M9 carry the block's power grid.
 
 The figures below are from the sign-off run of the base's third full pass (``signoff run
-signoff/mre_engine.toml --record``, RTL e594ea5, flow of commit bc01802). The revision's power and
-drop have not been measured, because its layout is not routed yet.
+signoff/mre_engine.toml --record``, RTL e594ea5, flow of commit bc01802) and from the revision's
+sign-off run on its routed database (``signoff run signoff/mre_engine_eco.toml --record``, flow of
+commit 057e07d).
 
-================================  =====================================================
-Figure                            Value, base
-================================  =====================================================
-power, workload activity, TT      28.2 mW (estimate, see below)
-static IR drop, VDD               0.79% (5.6 mV)
-static IR drop, VSS               0.76% (5.4 mV)
-================================  =====================================================
+================================  =============================  =============================
+Figure                            Base                           Revision
+================================  =============================  =============================
+power, workload activity, TT      28.2 mW (estimate, see below)  28.2 mW (estimate)
+static IR drop, VDD               0.79% (5.6 mV)                 0.80% (5.6 mV)
+static IR drop, VSS               0.76% (5.4 mV)                 0.76% (5.4 mV)
+================================  =============================  =============================
 
 Estimates
 ---------
@@ -257,20 +258,20 @@ Results
 -------
 
 The base's figures are from the same sign-off run of the third full pass. That database is not
-signed off, and the repair stage that is to close it has not yet given a routed database. The revision's functional figures come from its bench run
-(``signoff run signoff/mre_engine_eco.toml --only lock,design,bench``), and its layout has not been
-routed.
+signed off, and the repair stage that is to close it has not yet given a routed database without
+opens. The revision's figures are from its sign-off run and the project's own checks on its routed
+database, which is not signed off either.
 
-=====================================  ============================================  ==================
+=====================================  ============================================  ============================================
 Figure                                 Base, third full pass                         Revision
-=====================================  ============================================  ==================
-setup WNS, ``func``, SS                -4.0 ps on 1 endpoint                         not routed
-hold WNS, ``func``, SS, TT and FF      met (+16.3 ps at SS, +11.9 ps at TT)          not routed
-hold WNS, ``shift``                    -4.0 ps at FF on 17 endpoints                 not routed
-clock insertion delay, ``clk_core``    mean 456.6 ps at SS, 274.9 ps at FF           not routed
-clock insertion delay, ``clk_ctrl``    mean 468.7 ps at SS at the port registers     not routed
-clock-pin slew at TT                   135.8 ps on 22 pins (limit 60 ps)             not routed
-cell count and SLVT share              69,588 cells, 4.09% SLVT                      not routed
-utilization of the L                   45.9% at the start, 48.7% at the end          not routed
-throughput and latency (bench)         530.2 Mpps, 13 cycles                         bench passes
-=====================================  ============================================  ==================
+=====================================  ============================================  ============================================
+setup WNS, ``func``, SS                -4.0 ps on 1 endpoint                         +9.8 ps, met
+hold WNS, ``func``, SS, TT and FF      met (+16.3 ps at SS, +11.9 ps at TT)          met (+15.7 ps at SS, +6.8 ps at FF)
+hold WNS, ``shift``                    -4.0 ps at FF on 17 endpoints                 -1.6 ps at FF on 1 endpoint
+clock insertion delay, ``clk_core``    mean 456.6 ps at SS, 274.9 ps at FF           mean 458.8 ps at SS, 276.3 ps at FF
+clock insertion delay, ``clk_ctrl``    mean 468.7 ps at SS at the port registers     mean 470.2 ps at SS at the port registers
+clock-pin slew at TT                   135.8 ps on 22 pins (limit 60 ps)             136.1 ps on 16 pins (limit 60 ps)
+cell count and SLVT share              69,588 cells, 4.09% SLVT                      69,919 cells, 4.11% SLVT
+utilization of the L                   45.9% at the start, 48.7% at the end          45.9% at the start, 48.7% at the end
+throughput and latency (bench)         530.2 Mpps, 13 cycles                         530.2 Mpps, 13 cycles
+=====================================  ============================================  ============================================
