@@ -90,3 +90,8 @@ macro clock lead             FAIL    2 of 11 outside 15 to 45 ps: statistics ban
 
 Not run on the revision: a routed-database repair of the clock tree, which the revision leaves as
 the base has it.
+
+``equiv`` was run again alone with ``patience = 16`` in place of 4, which multiplies the
+command's time-outs, and left the same 4 registers undecided (243 s), so the setting was not kept.
+``eco_diff.py``'s own proof of the placed revision against the same synthesized netlist covers
+these registers among its 26,961 points, but it is the project's check, not sign-off's.
