@@ -71,9 +71,8 @@ define merge_spef
 			--nets $(1)/6_2_repair_clock_nets.txt --out $(1)/6_2_repair_merged_$$corner.spef || exit 1; \
 	done
 endef
-# The base is signed off on the full flow's routed database until the repair stage gives a routed
-# database with no router violation.
-FINAL_RESULTS = $(RESULTS)
+# The base is signed off on the repair stage's routed database.
+FINAL_RESULTS = $(REPAIR_WORK)
 
 # the revision with both functional changes, made on the routed base
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/mre_engine/eco

@@ -17,7 +17,7 @@ ECO_CHECK_VARS = FINAL_RESULTS=$(ECO_RESULTS) CHECK_WORK=$(CHECK_WORK)/eco ECO_S
 # full rebuild of both revisions, sign-off runs and own checks
 # Each check runs whatever the ones before it gave, and the summary lists every verdict.
 signoff:
-	$(MAKE) final
+	$(MAKE) repair
 	$(MAKE) eco-route
 	$(MAKE) eco-sources
 	@mkdir -p $(CHECK_WORK)/eco
@@ -39,7 +39,7 @@ signoff:
 
 # Only a run that changed the main figures is recorded, and runs/signoff.csv is then committed.
 signoff-record:
-	$(MAKE) final
+	$(MAKE) repair
 	$(MAKE) eco-route
 	$(MAKE) eco-sources
 	signoff run signoff/mre_engine.toml --record
