@@ -299,3 +299,45 @@ net to be routed that has no guide again under its own name, and after the globa
 before detailed routing if any net with two or more pins has no guide. That guard was run on the
 revision's repaired database without the renewal and stopped with ``268 nets have no global
 route, first eco_step1_net_1 ...``; with the renewal it passed.
+
+The seventh attempt, ``make repair`` on the rebuilt third pass with both fixes (8 threads), gave:
+
+::
+
+   repair: 8 clock nets split
+   repair: 18 nets made or changed by the clock steps
+   merge_spef: 18 nets estimated, 9 of them replaced in the extraction, 9 added
+   repair: 107 cells added, 0 removed, 8 resized, 0 moved, 129 neighbours, 575 nets routed again, 107 of them made again
+   repair: every net has a global route
+   [INFO DRT-0199]   Number of violations = 2651.   (first iteration)
+   [INFO DRT-0199]   Number of violations = 0.      (sixth and last)
+
+The 107 cells are 29 slew buffers, 6 hold buffers in ``func`` and 63 in ``shift``, 8 clock split
+buffers and one macro delay stage. Detailed routing took 31 minutes at 31.1 GB. The first
+repaired database that an earlier attempt of this stage ran was killed in its first iteration by
+the kernel's memory limit while a sign-off run of the revision shared the machine. It was run
+again alone.
+
+``signoff run`` on the repaired database (a copy of ``signoff/mre_engine.toml`` naming it, -j 12)
+passed all 28 checks; only ``record`` could not compare, as that copy had no rows. The project's
+own checks on it all passed.
+
+==========================================  ==========================  ==========================
+Item                                        Third pass                  Seventh repair attempt
+==========================================  ==========================  ==========================
+router violations                           0                           0
+setup ``func`` SS                           -4.0 ps, 1 endpoint         +0.3 ps
+hold ``func`` SS, TT, FF                    met                         +18.3, +14.4, +7.9 ps
+hold ``shift`` SS, TT, FF                   -4.0 ps at FF, 17 endpoints +10.1, +10.1, +4.0 ps
+signal slew (limit 320 ps)                  1 pin at 320.9 ps           met (worst 285.5 ps)
+clock-pin slew at TT (limit 60 ps)          135.8 ps on 22 pins         met (worst 48.4 ps)
+macro clock lead (own check, 15 to 45 ps)   3 of 11 missed              all 11 within (19.8 to
+                                                                        43.0 ps)
+DRC, LVS, IR drop                           pass, 0.79%                 pass, 0.80%
+cells, cell area                            69,588, 10,240 um2          69,695, 10,251 um2
+==========================================  ==========================  ==========================
+
+The base is now signed off on this database: ``FINAL_RESULTS``, ``signoff/mre_engine.toml`` and
+``make signoff`` take the repaired results, and the base's rows are gone from ``signoff/pending``.
+The setup margin left is thin (+0.3 ps on the statistics bypass), and so is shift-mode hold at FF
+(+4.0 ps).

@@ -28,6 +28,7 @@ third_rebuilt      e594ea5           sign-off   -4.0    -4    -4.0    0         
 tree_gate_copies   e594ea5           glob. rt.  +1.4    0     +18.0   0         n/a    n/m         `clock_tree`_
 eco_open_nets      e594ea5 + eco/    sign-off   n/m     n/m   n/m     n/a       n/m    n/m         `route_repair`_
 eco_revision       e594ea5 + eco/    sign-off   +9.8    0     -1.6    n/a       0      10,274      `eco_revision`_
+repair_seventh     e594ea5           sign-off   +0.3    0     +4.0    n/a       0      10,251      `route_repair`_
 =================  ================  =========  ======  ====  ======  ========  =====  ==========  ================
 
 .. _place_trial: place_trial.rst
