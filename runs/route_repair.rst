@@ -313,10 +313,9 @@ The seventh attempt, ``make repair`` on the rebuilt third pass with both fixes (
    [INFO DRT-0199]   Number of violations = 0.      (sixth and last)
 
 The 107 cells are 29 slew buffers, 6 hold buffers in ``func`` and 63 in ``shift``, 8 clock split
-buffers and one macro delay stage. Detailed routing took 31 minutes at 31.1 GB. The first
-repaired database that an earlier attempt of this stage ran was killed in its first iteration by
-the kernel's memory limit while a sign-off run of the revision shared the machine. It was run
-again alone.
+buffers and one macro delay stage. Detailed routing took 31 minutes at 31.1 GB. A first run of
+this attempt was stopped in its first routing iteration by the kernel's out-of-memory killer while
+a sign-off run of the revision shared the machine, and was run again alone.
 
 ``signoff run`` on the repaired database (a copy of ``signoff/mre_engine.toml`` naming it, -j 12)
 passed all 28 checks; only ``record`` could not compare, as that copy had no rows. The project's
