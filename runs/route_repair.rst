@@ -327,7 +327,7 @@ Item                                        Third pass                  Seventh 
 router violations                           0                           0
 setup ``func`` SS                           -4.0 ps, 1 endpoint         +0.3 ps
 hold ``func`` SS, TT, FF                    met                         +18.3, +14.4, +7.9 ps
-hold ``shift`` SS, TT, FF                   -4.0 ps at FF, 17 endpoints +10.1, +10.1, +4.0 ps
+hold ``shift`` SS, TT, FF                   -4.0 ps at FF (17 ends)     +10.1, +10.1, +4.0 ps
 signal slew (limit 320 ps)                  1 pin at 320.9 ps           met (worst 285.5 ps)
 clock-pin slew at TT (limit 60 ps)          135.8 ps on 22 pins         met (worst 48.4 ps)
 macro clock lead (own check, 15 to 45 ps)   3 of 11 missed              all 11 within (19.8 to
