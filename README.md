@@ -58,9 +58,8 @@ release has been made.
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | signoff mutants |
 
 The base's layout and sign-off figures come from `signoff run signoff/mre_engine.toml --record
--j 14` on the repaired database (`make repair` at commit 1dd58ed's stage with the fixes of commit
-057e07d, on the third pass rebuilt from an empty build folder at commit 4412c33), and its own checks
-from the same database; the rows marked first pass are that pass's. The revision's figures come
+-j 14` on the repaired database (`make repair` with the repair stage of commit 057e07d, on the third pass
+rebuilt from an empty build folder at commit 4412c33), and its own checks from the same database; the rows marked first pass are that pass's. The revision's figures come
 from `signoff run signoff/mre_engine_eco.toml --record -j 8` and the project's own checks on its
 routed database, made by `make eco-route` at commit 057e07d on the rebuilt third pass. Both runs'
 figures are in `runs/signoff.csv`. The engine is one flat level, so there is no hierarchy to time
