@@ -336,7 +336,9 @@ DRC, LVS, IR drop                           pass, 0.79%                 pass, 0.
 cells, cell area                            69,588, 10,240 um2          69,695, 10,251 um2
 ==========================================  ==========================  ==========================
 
-The base is now signed off on this database: ``FINAL_RESULTS``, ``signoff/mre_engine.toml`` and
+``signoff run signoff/mre_engine.toml --record -j 14``, once the configuration named this
+database, gave SIGNOFF PASS (28 passed), and ``runs/signoff.csv`` holds its figures. The base is
+now signed off on this database: ``FINAL_RESULTS``, ``signoff/mre_engine.toml`` and
 ``make signoff`` take the repaired results, and the base's rows are gone from ``signoff/pending``.
 The setup margin left is thin (+0.3 ps on the statistics bypass), and so is shift-mode hold at FF
 (+4.0 ps).

@@ -16,10 +16,12 @@ final` rebuilt from an empty build folder with the same figures, finished by the
 its routed database (`make repair`, [record](runs/route_repair.rst)). The repair splits clock nets
 that hung registers on trunk wires, sizes the macro clock delay stages, repairs slew, setup and
 hold with estimated parasitics for the nets that it makes, and routes the changed nets again with
-0 router violations. `signoff run` on the repaired database passed all 28 checks (setup +0.3 ps,
+0 router violations. `signoff run signoff/mre_engine.toml --record` on the repaired database gives
+SIGNOFF PASS with all 28 checks passed (setup +0.3 ps,
 shift-mode hold +4.0 ps at FF, clock-pin slew 48.4 ps at TT, signal slew met), and the project's
-own checks pass on it, the macro clock lead of all 11 macros included. `make signoff` now signs
-the base off on that database.
+own checks pass on it, the macro clock lead of all 11 macros included. The base is signed off on
+that database, which `make signoff` builds. The margins are thin (+0.3 ps setup on the statistics
+bypass, +4.0 ps shift hold).
 
 The revision `mre_engine_eco` is not signed off. It carries both functional changes of the
 specification's Revisions section and is routed on the third pass's database, before the repair
