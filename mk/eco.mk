@@ -76,14 +76,14 @@ eco-synth:
 		echo $$sum > $$work/synth.sha256; \
 	done
 
-# Placement of each step on the routed base, step 2 on the result of step 1. eco_diff.py writes
-# the edits from the database and the step's netlist, eco_place.tcl makes and places them, and
-# the result is counted against the start and proved against the netlist. A step is made again
-# when the content of its database, chain list, netlist or scripts changes.
-ECO_BASE ?= $(RESULTS)/6_final.odb
+# Placement of each step on the base's repaired routed database, step 2 on the result of step 1.
+# eco_diff.py writes the edits from the database and the step's netlist, eco_place.tcl makes and
+# places them, and the result is counted against the start and proved against the netlist. A step
+# is made again when the content of its database, chain list, netlist or scripts changes.
+ECO_BASE ?= $(REPAIR_WORK)/6_final.odb
 ECO_BASE_CHAINS ?= $(FLOW_WORK)/results/asap7/mre_engine/base/4_scan_chains.txt
-ECO_BASE_SDC ?= $(RESULTS)/6_final.sdc
-ECO_BASE_SPEF ?= $(RESULTS)/6_final.spef
+ECO_BASE_SDC ?= $(REPAIR_WORK)/6_final.sdc
+ECO_BASE_SPEF ?= $(REPAIR_WORK)/6_final.spef
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/mre_engine/eco
 ECO_LIMIT ?= 200
 ECO_CORES ?= 4
@@ -129,7 +129,7 @@ define eco_place_step
 	echo $$sum > $$out.sha256
 endef
 
-eco-place: eco-synth $(if $(filter $(RESULTS)/6_final.odb,$(ECO_BASE)),final)
+eco-place: eco-synth $(if $(filter $(REPAIR_WORK)/6_final.odb,$(ECO_BASE)),repair)
 	$(call eco_place_step,step1,$(ECO_BASE),$(ECO_BASE_CHAINS))
 	$(call eco_place_step,step2,$(ECO_RESULTS)/6_eco_step1.odb,$(ECO_RESULTS)/eco_scan_chains_step1.txt)
 	cp $(ECO_RESULTS)/eco_scan_chains_step2.txt $(ECO_RESULTS)/eco_scan_chains.txt

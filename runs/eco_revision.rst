@@ -95,3 +95,34 @@ the base has it.
 command's time-outs, and left the same 4 registers undecided (243 s), so the setting was not kept.
 ``eco_diff.py``'s own proof of the placed revision against the same synthesized netlist covers
 these registers among its 26,961 points, but it is the project's check, not sign-off's.
+
+On the repaired base
+--------------------
+
+Once the base was signed off on the repair stage's database, the revision was built again on that
+database (``make eco-place`` and ``make eco-route`` with ``ECO_BASE`` and its parasitics and
+constraints taken from ``build/flow/results/asap7/mre_engine/repaired``, now the make file's
+default, and the revision's ``[frozen]`` start moved there too). The two steps placed as before
+(161 and 69 cells, none moved, removed or resized, both proved by ``eco_diff.py``). Since the base
+had already been repaired, the revision's own repair added only 14 cells (8 slew buffers, one
+clone, 5 hold buffers) and swapped the threshold voltage of 2, and the route took every net with
+a guide and ended at 0 violations after seven iterations (5,165 after the first)::
+
+   repair: 14 cells added, 0 removed, 3 resized, 148 moved, 216 neighbours, 982 nets routed again, 244 of them made again
+   repair: every net has a global route
+
+``signoff run signoff/mre_engine_eco.toml --record -j 14`` on that database: 26 checks passed,
+equiv still open on the same 4 CRC registers, and one real miss, setup in ``func`` at SS by 1.2 ps
+on 1 of 25,770 endpoints, from ``u_stats.match_one_back_8`` to ``u_stats.reference_9[30]``: the
+statistics bypass, which the first change extends with its timestamp compare, and where the base
+keeps only +0.3 ps. The shift-mode hold miss and the clock-pin slew of the first revision route
+are gone with the repaired base (shift hold +7.2 ps at FF, clock-pin slew 52.2 ps at TT), and
+``slack`` and ``clocks`` failed here only on the pending rows that they had left empty. Frozen
+figures against the repaired base: 244 cells added, 0 removed, 2 resized, 0 moved, 1,080 nets
+routed again. DRC 0, LVS, IR drop 0.80%, power 28.2 mW. The project's own checks on it all passed:
+the cell counts of each change and their bad case, scan shift on all 16 chains, the four-state
+reset, SLVT share 4.11% (2,871 of 69,939), utilization 48.7% at the end, and the macro clock lead
+of all 11 macros (19.8 to 44.3 ps).
+
+The revision is therefore open on two items, the setup miss and the undecided registers, and is
+not signed off.

@@ -10,7 +10,7 @@ gds = "build/flow/results/asap7/mre_engine/eco/6_final.gds"
 
 # Both changes are made on the routed base, whose ports, pins, outline and placement stay.
 [frozen]
-start = "build/flow/results/asap7/mre_engine/base/6_final.odb"
+start = "build/flow/results/asap7/mre_engine/repaired/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 [[mode]]

@@ -24,46 +24,46 @@ that database, which `make signoff` builds. The margins are thin (+0.3 ps setup 
 bypass, +4.0 ps shift hold).
 
 The revision `mre_engine_eco` is not signed off. It carries both functional changes of the
-specification's Revisions section and is routed on the third pass's database, before the repair
-stage, with 0 router violations ([record](runs/eco_revision.rst)):
-161 and 69 cells for the two changes, none of the base's cells moved, and 101 cells of timing and
-slew repair. Its sign-off run meets setup at every corner (+9.8 ps), DRC, LVS, IR drop and the
-frozen placement, and is open on three items: shift-mode hold at FF by 1.6 ps on one endpoint and
-the clock-pin slew at TT, both classes of the base tree that the revision keeps, and 4 registers
-of the key banks' CRC hash that `equiv` leaves undecided. Its macro clock lead misses on 2 of 11
-macros. It is to be built again on the repaired base. The RTL is frozen at commit e594ea5. No
-release has been made.
+specification's Revisions section and is built on the base's repaired database with 0 router
+violations ([record](runs/eco_revision.rst)): 161 and 69 cells for the two changes, 14 cells of
+its own timing and slew repair, and none of the base's cells moved or removed. Its sign-off run
+passes 26 checks, DRC, LVS, IR drop and the frozen placement among them, and the project's own
+checks all pass. Two items are open: setup in `func` at SS misses by 1.2 ps on one endpoint of the
+statistics bypass, which the first change extends, and `equiv` leaves 4 registers of the key
+banks' CRC hash undecided, logic that neither change touches. The RTL is frozen at commit e594ea5.
+No release has been made.
 
 ## Targets
 
 | Target | Limit | Base, measured | Revision, measured | Run |
 |---|---|---|---|---|
-| core clock | 943 ps (1.06 GHz), SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | +0.3 ps setup at SS, met | +9.8 ps setup at SS, met | [repair](runs/route_repair.rst), [revision](runs/eco_revision.rst) |
-| hold in func | no negative slack at SS, TT and FF, 8 ps uncertainty | met at every corner (+7.9 ps at FF) | met at every corner | [repair](runs/route_repair.rst), [revision](runs/eco_revision.rst) |
-| shift mode | 100 MHz, hold at every corner | setup met, hold +4.0 ps at FF | setup met, hold -1.6 ps at FF on 1 endpoint | [repair](runs/route_repair.rst), [revision](runs/eco_revision.rst) |
+| core clock | 943 ps (1.06 GHz), SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | +0.3 ps setup at SS, met | -1.2 ps setup at SS on 1 endpoint | [repair](runs/route_repair.rst), [revision](runs/eco_revision.rst) |
+| hold in func | no negative slack at SS, TT and FF, 8 ps uncertainty | met at every corner (+7.9 ps at FF) | met at every corner (+8.4 ps at FF) | [repair](runs/route_repair.rst), [revision](runs/eco_revision.rst) |
+| shift mode | 100 MHz, hold at every corner | setup met, hold +4.0 ps at FF | setup met, hold +7.2 ps at FF | [repair](runs/route_repair.rst), [revision](runs/eco_revision.rst) |
 | control clock | 250 MHz, 120 ps setup uncertainty | met | met | [first pass](runs/first_pass.rst), [revision](runs/eco_revision.rst) |
-| clock-pin slew | at most 60 ps at TT (sign-off) | 48.4 ps, met | 136.1 ps on 16 pins | [repair](runs/route_repair.rst), [revision](runs/eco_revision.rst) |
-| port-register skew | within 30 ps or 5% of the mean (sign-off) | passes (spread 52.4 ps) | passes (spread 37.8 ps) | [repair](runs/route_repair.rst), [revision](runs/eco_revision.rst) |
+| clock-pin slew | at most 60 ps at TT (sign-off) | 48.4 ps, met | 52.2 ps, met | [repair](runs/route_repair.rst), [revision](runs/eco_revision.rst) |
+| port-register skew | within 30 ps or 5% of the mean (sign-off) | passes (spread 52.4 ps) | passes (spread 51.0 ps) | [repair](runs/route_repair.rst), [revision](runs/eco_revision.rst) |
 | throughput | at least 530 Mpps | 530.2 Mpps | 530.2 Mpps | bench workload run |
 | latency | at most 14 cycles | 13 cycles | 13 cycles | bench workload run |
 | command acknowledge | at most 16 clk_ctrl cycles (interface) | 10 cycles | 10 cycles | bench commands run |
-| size | about 50,000 cells, CAM depth 4 to 16 | 55,064 synthesized at depth 4, 69,695 placed and routed | 55,504 synthesized, 69,919 placed and routed (the base plus 331) | [repair](runs/route_repair.rst), [revision](runs/eco_revision.rst) |
-| SLVT share | at most 32% of cells | 4.09% (2,848 of 69,695) | 4.11% (2,876 of 69,919) | [repair](runs/route_repair.rst), [revision](runs/eco_revision.rst) |
+| size | about 50,000 cells, CAM depth 4 to 16 | 55,064 synthesized at depth 4, 69,695 placed and routed | 55,504 synthesized, 69,939 placed and routed (the base plus 244) | [repair](runs/route_repair.rst), [revision](runs/eco_revision.rst) |
+| SLVT share | at most 32% of cells | 4.09% (2,848 of 69,695) | 4.11% (2,871 of 69,939) | [repair](runs/route_repair.rst), [revision](runs/eco_revision.rst) |
 | utilization | 46% of the L core at the start | 45.9% at the start, 48.7% at the end | 45.9% at the start, 48.7% at the end | [repair](runs/route_repair.rst), [revision](runs/eco_revision.rst) |
 | outline | 1.2 to 1 box, notch 40% W by 45% H | 311.04 by 259.20 um, notch from (186.6, 142.6) | the base's, kept | [first_pass](runs/first_pass.rst) |
 | scan | 16 chains, balanced within 10% | 731 to 732 flip-flops a chain, shift simulation passes on the final netlist | 12 new flip-flops in existing chains, 731 to 743 a chain, shift simulation passes on the final netlist | [first_pass](runs/first_pass.rst), [revision](runs/eco_revision.rst) |
 | signal layers | M1 to M7 | M2 to M7, 0 router violations | M2 to M7, 0 router violations | [repair](runs/route_repair.rst), [revision](runs/eco_revision.rst) |
 | static IR drop | at most 3% per rail | 0.80%, power 28.2 mW (estimate) | 0.80%, power 28.2 mW (estimate) | [repair](runs/route_repair.rst), [revision](runs/eco_revision.rst) |
 | DRC, LVS | no error beyond a stock block's | DRC passes, LVS passes | DRC passes, LVS passes | [repair](runs/route_repair.rst), [revision](runs/eco_revision.rst) |
-| macro clock lead | 15 to 45 ps at SS and FF | all 11 within (19.8 to 43.0 ps) | 2 of 11 outside (63.8 ps slow on statistics bank 0, 14.9 ps fast on context bank 0) | [repair](runs/route_repair.rst), [revision](runs/eco_revision.rst) |
+| macro clock lead | 15 to 45 ps at SS and FF | all 11 within (19.8 to 43.0 ps) | all 11 within (19.8 to 44.3 ps) | [repair](runs/route_repair.rst), [revision](runs/eco_revision.rst) |
 | RTL coverage | 90% of lines and branches | 99.7% lines, 99.4% branches | 99.7% lines, 99.4% branches | signoff coverage |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | signoff mutants |
 
 The base's layout and sign-off figures come from `signoff run signoff/mre_engine.toml --record
 -j 14` on the repaired database (`make repair` with the repair stage of commit 057e07d, on the third pass
 rebuilt from an empty build folder at commit 4412c33), and its own checks from the same database; the rows marked first pass are that pass's. The revision's figures come
-from `signoff run signoff/mre_engine_eco.toml --record -j 8` and the project's own checks on its
-routed database, made by `make eco-route` at commit 057e07d on the rebuilt third pass. Both runs'
+from `signoff run signoff/mre_engine_eco.toml --record -j 14` and the project's own checks on its
+routed database, made by `make eco-route` with the repair stage of commit 057e07d on the base's
+repaired database. Both runs'
 figures are in `runs/signoff.csv`. The engine is one flat level, so there is no hierarchy to time
 flat.
 
