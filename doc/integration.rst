@@ -40,7 +40,7 @@ Hand-off views
 ``make handoff`` writes the views of each revision into a folder of its own,
 ``build/handoff/mre_engine/`` for the base and ``build/handoff/mre_engine_eco/`` for the revision,
 neither of which is kept in the repository. The base's views come from the full flow's routed database
-(``make final``) and the revision's from its own routed database (``make eco-route``). The target does not run the flow itself, so a missing result stops it with the name
+(``make repair``) and the revision's from its own routed database (``make eco-route``). The target does not run the flow itself, so a missing result stops it with the name
 of the file. The abstract and the timing models are written
 from ``6_final.odb`` by OpenROAD, each in a session of its own started through ORFS's ``run``
 target, and the session logs are kept in ``build/handoff/logs/``.
@@ -223,8 +223,8 @@ only, and M8 and M9 carry the block's power grid.
 
 The figures below are from the sign-off run of the base's third full pass (``signoff run
 signoff/mre_engine.toml --record``, RTL e594ea5, flow of commit bc01802) and from the revision's
-sign-off run on its routed database (``signoff run signoff/mre_engine_eco.toml --record``, flow of
-commit 057e07d).
+sign-off run on its routed database on the repaired base (``signoff run
+signoff/mre_engine_eco.toml --record``, flow of commit 057e07d).
 
 ================================  =============================  =============================
 Figure                            Base                           Revision
@@ -257,21 +257,23 @@ activity                     The power figure uses the bench's workload run, whi
 Results
 -------
 
-The base's figures are from the same sign-off run of the third full pass. That database is not
-signed off, and the repair stage that is to close it has not yet given a routed database without
-opens. The revision's figures are from its sign-off run and the project's own checks on its routed
-database, which is not signed off either.
+The base's figures in this table are from the sign-off run of the third full pass, before the
+repair stage. The base is signed off on the repair stage's database (``make repair``), whose run
+gave SIGNOFF PASS with setup at +0.3 ps, shift-mode hold at +4.0 ps and clock-pin slew at 48.4 ps
+(figures in ``runs/signoff.csv``), and the hand-off views are written from that database. The
+revision's figures are from its sign-off run and the project's own checks on its database, built
+on the repaired base, which is not signed off.
 
 =====================================  ============================================  ============================================
 Figure                                 Base, third full pass                         Revision
 =====================================  ============================================  ============================================
-setup WNS, ``func``, SS                -4.0 ps on 1 endpoint                         +9.8 ps, met
-hold WNS, ``func``, SS, TT and FF      met (+16.3 ps at SS, +11.9 ps at TT)          met (+15.7 ps at SS, +6.8 ps at FF)
-hold WNS, ``shift``                    -4.0 ps at FF on 17 endpoints                 -1.6 ps at FF on 1 endpoint
-clock insertion delay, ``clk_core``    mean 456.6 ps at SS, 274.9 ps at FF           mean 458.8 ps at SS, 276.3 ps at FF
-clock insertion delay, ``clk_ctrl``    mean 468.7 ps at SS at the port registers     mean 470.2 ps at SS at the port registers
-clock-pin slew at TT                   135.8 ps on 22 pins (limit 60 ps)             136.1 ps on 16 pins (limit 60 ps)
-cell count and SLVT share              69,588 cells, 4.09% SLVT                      69,919 cells, 4.11% SLVT
+setup WNS, ``func``, SS                -4.0 ps on 1 endpoint                         -1.2 ps on 1 endpoint
+hold WNS, ``func``, SS, TT and FF      met (+16.3 ps at SS, +11.9 ps at TT)          met (+18.3 ps at SS, +8.4 ps at FF)
+hold WNS, ``shift``                    -4.0 ps at FF on 17 endpoints                 met (+7.2 ps at FF)
+clock insertion delay, ``clk_core``    mean 456.6 ps at SS, 274.9 ps at FF           mean 458.5 ps at SS, 276.1 ps at FF
+clock insertion delay, ``clk_ctrl``    mean 468.7 ps at SS at the port registers     mean 472.2 ps at SS at the port registers
+clock-pin slew at TT                   135.8 ps on 22 pins (limit 60 ps)             52.2 ps, met
+cell count and SLVT share              69,588 cells, 4.09% SLVT                      69,939 cells, 4.11% SLVT
 utilization of the L                   45.9% at the start, 48.7% at the end          45.9% at the start, 48.7% at the end
 throughput and latency (bench)         530.2 Mpps, 13 cycles                         530.2 Mpps, 13 cycles
 =====================================  ============================================  ============================================
