@@ -80,9 +80,9 @@ lock,design,bench` on the patched RTL, the flow through placement, the four-stat
 floorplan check and their bad cases, and `signoff run --early` on the placed database.
 
 The flow stages are `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make
-final`, and `make repair` is the timing and slew repair on the routed database, with results under
-`build/flow`. Each stage is redone when the content of its inputs changes, whatever the file dates
-say. The revision `mre_engine_eco` is built on the routed base from the patches in `eco/`: `make
+final`, and `make repair`, the clock, slew and timing repair on the routed database, whose result
+is the base's signed-off database; results are under `build/flow`. Each stage is redone when the content of its inputs changes, whatever the file dates
+say. The revision `mre_engine_eco` is built on the repaired base from the patches in `eco/`: `make
 eco-sources` applies them to copies of `rtl/` and `tb/`, `make eco-synth` synthesizes each step,
 `make eco-place` copies each step's changed logic into the routed database and places it beside
 the units it changes, and `make eco-route` repairs and routes it with the repair stage, leaving
@@ -91,7 +91,8 @@ of both revisions for chip integration (GDS, LEF, Liberty at SS and FF, netlist,
 and pin order) into `build/handoff/mre_engine` and `build/handoff/mre_engine_eco`. `make picture`
 draws the layout picture from the routed GDS.
 
-`make signoff` rebuilds both revisions from a clean checkout to GDS, runs the whole `signoff run`
+`make signoff` rebuilds both revisions from a clean checkout to GDS (the base through `make
+repair`), runs the whole `signoff run`
 on `signoff/mre_engine.toml` and `signoff/mre_engine_eco.toml`, and then the project's own checks
 on each, with their bad cases: the scan shift simulation through every chain of the final netlist,
 the four-state reset simulation of the final netlist, the SLVT share, the utilization of the L core
