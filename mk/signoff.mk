@@ -10,12 +10,15 @@ SIGNOFF_CHECKS = check-scan-shift check-scan-shift-bad check-reset-x-netlist che
 	check-eco-room check-eco-room-bad
 
 ECO_SIGNOFF_CHECKS = check-eco-counts check-eco-counts-bad check-eco-scan-shift check-reset-x-netlist check-vt \
-	check-utilization check-clock-lead
+	check-utilization check-clock-lead check-register-equiv check-register-equiv-bad
 ECO_CHECK_VARS = FINAL_RESULTS=$(ECO_RESULTS) CHECK_WORK=$(CHECK_WORK)/eco ECO_SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
 	RESET_X_NETLIST=$(ECO_RESULTS)/6_final.v VT_DESIGN=$(ECO_RESULTS)/6_final.v
 
 # full rebuild of both revisions, sign-off runs and own checks
 # Each check runs whatever the ones before it gave, and the summary lists every verdict.
+# SIGNOFF_RUN_ARGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_RUN_ARGS ?=
+
 signoff:
 	$(MAKE) repair
 	$(MAKE) eco-route
@@ -23,7 +26,7 @@ signoff:
 	@mkdir -p $(CHECK_WORK)/eco
 	@summary=$(CHECK_WORK)/signoff_summary.txt; : > $$summary; \
 	for revision in mre_engine mre_engine_eco; do \
-		if signoff run signoff/$$revision.toml; then echo "PASS signoff run $$revision" >> $$summary; \
+		if signoff run signoff/$$revision.toml $(SIGNOFF_RUN_ARGS); then echo "PASS signoff run $$revision" >> $$summary; \
 		else echo "FAIL signoff run $$revision" >> $$summary; fi; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
