@@ -153,19 +153,16 @@ check-eco-scan-shift: eco-place
 	scripts/check_scan_shift.sh --netlist $(ECO_SCAN_NETLIST) --chains $(ECO_RESULTS)/eco_scan_chains.txt --work $(CHECK_WORK)/eco_scan_shift
 
 # Timing repair and routing of the placed revision, by the base's repair stage without its clock
-# tree steps, with the nets of both steps routed again. Then the flow's final report, threshold
-# voltage swaps on its extraction for the setup that the new wires lost, and the final report and
-# GDS again. The base's constraints serve the revision unchanged.
+# tree steps, with the nets of both steps routed again. Then the flow's final report and GDS. The
+# base's constraints serve the revision unchanged.
 ECO_REPAIR_RUN = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl MRE_REPAIR_CLOCKS=0 \
 	MRE_REPAIR_KEEP_PLACEMENT=1 \
 	MRE_REPAIR_NETS="$(abspath $(ECO_RESULTS)/eco_nets_step1.txt $(ECO_RESULTS)/eco_nets_step2.txt)"
-ECO_VT_SWAP_RUN = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_vt_swap.tcl
 
 eco-route: eco-place
 	@set -e; \
 	sum=$$( sha256sum $(ECO_RESULTS)/6_eco_step2.odb $(ECO_RESULTS)/eco_nets_step1.txt $(ECO_RESULTS)/eco_nets_step2.txt \
-		$(ECO_BASE_SDC) $(ECO_BASE_SPEF) flow/scripts/route_repair.tcl flow/scripts/merge_spef.py flow/scripts/route_vt_swap.tcl \
-		| sha256sum | cut -d ' ' -f 1); \
+		$(ECO_BASE_SDC) $(ECO_BASE_SPEF) flow/scripts/route_repair.tcl flow/scripts/merge_spef.py | sha256sum | cut -d ' ' -f 1); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/6_final.sha256 2>/dev/null)" = "$$sum" ]; then \
 		echo "eco-route: up to date"; \
 		exit 0; \
@@ -181,8 +178,5 @@ eco-route: eco-place
 	cp $(ECO_RESULTS)/6_2_repair.odb $(ECO_RESULTS)/6_1_fill.odb; \
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_1_fill.sdc; \
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_final.sdc; \
-	$(ORFS) FLOW_VARIANT=eco do-6_report; \
-	$(ECO_VT_SWAP_RUN) RUN_LOG_NAME_STEM=6_eco_vt_swap; \
-	grep "^vt_swap: .* cells swapped" $(ECO_LOGS)/6_eco_vt_swap.log; \
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds; \
 	echo $$sum > $(ECO_RESULTS)/6_final.sha256

@@ -126,3 +126,62 @@ of all 11 macros (19.8 to 44.3 ps).
 
 The revision is therefore open on two items, the setup miss and the undecided registers, and is
 not signed off.
+
+Setup by threshold-voltage swap
+-------------------------------
+
+The revision's repair ended at +9.5 ps of setup on its estimated parasitics, and the route took
+the rest on the statistics bypass. The flow's final report on the routed revision, read with its
+own extraction at both corners, gave the same -1.2 ps as sign-off at ``u_stats.reference_9[30]``::
+
+   place13093/Y (BUFx3_ASAP7_75t_L)      18 loads  31.5 fF   slew 108.7   53.0  689.4
+   place13092/Y (BUFx2_ASAP7_75t_SL)      9 loads  11.1 fF   slew  54.3  103.2  792.6
+   u_stats.reference_9[30]$_DFF_P_/D                                           1347.4
+   slack (VIOLATED)                                                              -1.2
+
+The delay sits in the buffer tree of ``u_stats.match_one_back_8`` ahead of the carry chain that
+the timestamp compare feeds. All of its cells belong to the base, so the revision may not give them
+a wider outline, but a faster threshold voltage keeps outline and pins. A stage now follows the
+final report (``flow/scripts/route_vt_swap.tcl`` of commit f148012, run by ``make eco-route``). It read the routed
+database with the report's extraction, ran the setup repair with threshold-voltage swaps alone
+and a 12 ps margin, took back any swap that left less than 8 ps of hold through the cell, and
+handed the database to the final report and GDS again, with no new route.
+
+Its first run stopped at the first swap with signal 11 in ``grt::GlobalRouter::addDirtyNet``, the
+router's callback on a master swap. With ``global_route -start_incremental`` ahead of the swaps
+the callback has its grid, and no global route follows. On a copy of the revision's routed
+database (script of commit f148012, 4 threads)::
+
+   vt_swap: _59631_ from AO21x1_ASAP7_75t_L to AO21x1_ASAP7_75t_SL, hold slack 54.1 ps
+   vt_swap: place13098 from BUFx6f_ASAP7_75t_L to BUFx6f_ASAP7_75t_SL, hold slack 98.2 ps
+   vt_swap: place13097 from BUFx6f_ASAP7_75t_L to BUFx6f_ASAP7_75t_SL, hold slack 98.2 ps
+   vt_swap: place14189 from BUFx5_ASAP7_75t_L to BUFx5_ASAP7_75t_SL, hold slack 191.0 ps
+   vt_swap: place14180 from BUFx5_ASAP7_75t_L to BUFx5_ASAP7_75t_SL, hold slack 152.0 ps
+   vt_swap: 5 cells swapped, 0 taken back
+
+==========================================  ==========  ==========
+Final report, ``func``                      Before      After
+==========================================  ==========  ==========
+setup WNS at the slow corner                -1.2 ps     +12.5 ps
+setup TNS                                   -1.2 ps     0
+hold WNS                                    +8.4 ps     +8.4 ps
+cells swapped to SLVT                                   5
+==========================================  ==========  ==========
+
+Shift-mode hold was not read in that trial, and neither were the wires of the swapped cells.
+
+``make signoff SIGNOFF_RUN_ARGS=--record`` at commit 9f487f1 built the revision with this stage
+and made the same 5 swaps. Sign-off then passed setup (+12.5 ps) but failed ``routing``, ``lvs``
+and ``parasitics`` on 11 open nets, each on a pin of a swapped cell::
+
+   routing opens fail 11 of 71470 signal nets open: net13097 (place13093/A on M1 at 90.639 135.675 um
+   does not reach place13094/A), ... _10034_ (u_stats.match_one_back_8$_DFF_P_/QN on M1 at 90.029
+   149.544 um does not reach rebuffer14749/A), ...
+
+The LVT and SLVT views of BUFx6f have the same pin shapes in the kit's LEF, so the opens come from
+the swap session and not from the cells. The likely cause is the incremental router's callback,
+which takes each swapped cell's nets as dirty and is never followed by the route that would mend
+them, but this was not traced. The stage was taken out of ``make eco-route`` again, so the
+revision is built as before and stays open on setup at -1.2 ps. A swap of this kind needs the
+repair stage's incremental global and detailed route of the touched nets, which was not run for
+lack of time.
