@@ -260,9 +260,11 @@ Results
 The base's figures in this table are from the sign-off run of the third full pass, before the
 repair stage. The base is signed off on the repair stage's database (``make repair``), whose run
 gave SIGNOFF PASS with setup at +0.3 ps, shift-mode hold at +4.0 ps and clock-pin slew at 48.4 ps
-(figures in ``runs/signoff.csv``), and the hand-off views are written from that database. The
+(figures in ``runs/signoff.csv``), and the hand-off views are written from that database. A
+``make signoff`` on a clean checkout gave the base SIGNOFF PASS again with the same figures. The
 revision's figures are from its sign-off run and the project's own checks on its database, built
-on the repaired base, which is not signed off.
+on the repaired base. The revision is not signed off, since setup misses by 1.2 ps and ``equiv``
+leaves 4 registers undecided (proved equal by the project's own next-state check).
 
 =====================================  ============================================  ============================================
 Figure                                 Base, third full pass                         Revision

@@ -342,3 +342,22 @@ now signed off on this database: ``FINAL_RESULTS``, ``signoff/mre_engine.toml`` 
 ``make signoff`` take the repaired results, and the base's rows are gone from ``signoff/pending``.
 The setup margin left is thin (+0.3 ps on the statistics bypass), and so is shift-mode hold at FF
 (+4.0 ps).
+
+Clean rebuild and make signoff
+------------------------------
+
+In a fresh clone at commit 2bc74fe with an empty build folder, ``make repair`` rebuilt the base
+from synthesis (detailed route of the flow 1 h 50 min, the repair's 31 min, 8 threads) and gave
+the same repair (107 cells added, 8 resized, 0 router violations, final report setup +0.32 ps).
+The clone was then brought to commit 9f487f1, whose base stages are unchanged, and ``make signoff
+SIGNOFF_RUN_ARGS=--record`` found them up to date by content, built the revision and ran both
+sign-off configurations and the own checks::
+
+   SIGNOFF PASS mre_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS mre_engine check-scan-shift ... PASS mre_engine check-eco-room-bad   (10 of 10)
+
+Every base figure that it wrote to ``runs/signoff.csv`` equals the committed one. The revision's
+part of that run failed on the threshold-voltage swap stage of that commit (``eco_revision``
+record), so the run as a whole exited with an error, and the base stages were not built by the
+same command that signed them off.
+

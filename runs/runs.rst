@@ -6,7 +6,7 @@ at the slow corner in ``func``, hold is the worst hold at the fast corner, all i
 standard-cell area without fill, taps and macros (n/m: not measured). Rows up to global routing
 give the flow's own slacks; the first pass gives sign-off's, whose worst hold in ``shift`` was
 -49.5 ps in the first pass and -8.5 ps in the second. For the repair stage's detailed routes,
-which were stopped, DRC gives the router's violations after the last iteration.
+which were stopped, DRC gives the router's violations after the last iteration. ``11 op`` counts open nets that sign-off found.
 
 =================  ================  =========  ======  ====  ======  ========  =====  ==========  ================
 Run                RTL commit        Stage      WNS     TNS   Hold    Overflow  DRC    Area (um2)  Record
@@ -29,6 +29,9 @@ tree_gate_copies   e594ea5           glob. rt.  +1.4    0     +18.0   0         
 eco_open_nets      e594ea5 + eco/    sign-off   n/m     n/m   n/m     n/a       n/m    n/m         `route_repair`_
 eco_revision       e594ea5 + eco/    sign-off   +9.8    0     -1.6    n/a       0      10,274      `eco_revision`_
 repair_seventh     e594ea5           sign-off   +0.3    0     +4.0    n/a       0      10,251      `route_repair`_
+eco_repaired_base  e594ea5 + eco/    sign-off   -1.2    -1    +7.2    n/a       0      10,278      `eco_revision`_
+clean_signoff      e594ea5           sign-off   +0.3    0     +4.0    n/a       0      10,251      `route_repair`_
+eco_vt_swap        e594ea5 + eco/    sign-off   +12.5   0     +7.2    n/a       11 op  n/m         `eco_revision`_
 =================  ================  =========  ======  ====  ======  ========  =====  ==========  ================
 
 .. _place_trial: place_trial.rst

@@ -20,18 +20,27 @@ hold with estimated parasitics for the nets that it makes, and routes the change
 SIGNOFF PASS with all 28 checks passed (setup +0.3 ps,
 shift-mode hold +4.0 ps at FF, clock-pin slew 48.4 ps at TT, signal slew met), and the project's
 own checks pass on it, the macro clock lead of all 11 macros included. The base is signed off on
-that database, which `make signoff` builds. The margins are thin (+0.3 ps setup on the statistics
-bypass, +4.0 ps shift hold).
+that database, which `make signoff` builds. On a clean checkout with an empty build folder, `make
+repair` at commit 2bc74fe built the base again, and `make signoff SIGNOFF_RUN_ARGS=--record` at
+commit 9f487f1 found those stages up to date by content and gave SIGNOFF PASS for
+`signoff/mre_engine.toml` (28 passed, every figure equal to `runs/signoff.csv`) and all 10 of the
+base's own checks passing. The margins are thin (+0.3 ps setup on the statistics bypass, +4.0 ps
+shift hold).
 
 The revision `mre_engine_eco` is not signed off. It carries both functional changes of the
 specification's Revisions section and is built on the base's repaired database with 0 router
 violations ([record](runs/eco_revision.rst)): 161 and 69 cells for the two changes, 14 cells of
 its own timing and slew repair, and none of the base's cells moved or removed. Its sign-off run
 passes 26 checks, DRC, LVS, IR drop and the frozen placement among them, and the project's own
-checks all pass. Two items are open: setup in `func` at SS misses by 1.2 ps on one endpoint of the
-statistics bypass, which the first change extends, and `equiv` leaves 4 registers of the key
-banks' CRC hash undecided, logic that neither change touches. The RTL is frozen at commit e594ea5.
-No release has been made.
+checks all pass. Two items are open. Setup in `func` at SS misses by 1.2 ps on one endpoint of the
+statistics bypass, which the first change extends. A stage of threshold-voltage swaps on the
+routed revision met it (+12.5 ps) in that `make signoff` run but left 11 nets open, so it was taken
+out again ([record](runs/eco_revision.rst)). `equiv` leaves 4 registers of the key banks' CRC hash
+undecided, logic that neither change touches, because its SAT runs stop at a fixed 50,000
+conflicts; this is listed as a `tool:` row in `signoff/pending`, and the project's own `make
+check-register-equiv` stands in and proves those four next states equal with a limit of 1,000,000
+(it fails on an XOR swapped for an XNOR and on a missing register). The RTL is frozen at commit
+e594ea5. No release has been made, since no `make signoff` has yet passed both revisions.
 
 ## Targets
 
@@ -97,7 +106,9 @@ on `signoff/mre_engine.toml` and `signoff/mre_engine_eco.toml`, and then the pro
 on each, with their bad cases: the scan shift simulation through every chain of the final netlist,
 the four-state reset simulation of the final netlist, the SLVT share, the utilization of the L core
 at the start and the end, and the macro clock lead with the insertion delay; on the base the room
-left for the revision, and on the revision the cell counts of each change. `signoff` checks the
+left for the revision, and on the revision the cell counts of each change and the next-state proof
+of the registers that `equiv` leaves undecided. `make signoff SIGNOFF_RUN_ARGS=--record` writes
+the runs' figures to `runs/signoff.csv`. `signoff` checks the
 port-register skew itself. Only SIGNOFF PASS with every own check passing is signed off.
 
 | Path | Contents |
@@ -106,7 +117,7 @@ port-register skew itself. Only SIGNOFF PASS with every own check passing is sig
 | `tb/` | the self-checking testbench and the SRAM simulation models |
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `flow/` | flow settings, constraints by mode, floorplan, pin order, power grid and scan scripts |
-| `scripts/`, `mk/` | the project's own checks (floorplan, four-state reset, SLVT share, scan shift, utilization, macro clock lead, room for the revision, revision cell counts) |
+| `scripts/`, `mk/` | the project's own checks (floorplan, four-state reset, SLVT share, scan shift, utilization, macro clock lead, room for the revision, revision cell counts, register next-state proof) |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `eco/` | the two functional changes of `mre_engine_eco`, as patches to `rtl/` and `tb/` |
 | `doc/` | specification, interface, design review and integration notes |
