@@ -93,7 +93,7 @@ ECO_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5
 ECO_PYTHON = openroad -python -exit -no_init -threads $(ECO_CORES)
 ECO_SCRIPTS = flow/scripts/eco_diff.py flow/scripts/eco_place.tcl scripts/check_eco_counts.py
 
-.PHONY: eco-place eco-route check-eco-counts check-eco-counts-bad check-eco-scan-shift
+.PHONY: eco-place eco-route check-eco-counts check-eco-counts-bad check-eco-scan-shift check-vt-swap-bad
 
 # $(1) step, $(2) start database, $(3) start chain list
 define eco_place_step
@@ -153,21 +153,26 @@ check-eco-scan-shift: eco-place
 	scripts/check_scan_shift.sh --netlist $(ECO_SCAN_NETLIST) --chains $(ECO_RESULTS)/eco_scan_chains.txt --work $(CHECK_WORK)/eco_scan_shift
 
 # Timing repair and routing of the placed revision, by the base's repair stage without its clock
-# tree steps, with the nets of both steps routed again. Then the flow's final report and GDS. The
+# tree steps, with the nets of both steps routed again. Then the flow's final report, setup repair
+# by threshold-voltage swaps chosen on its extraction (route_vt_swap.tcl) and made on the routed
+# database with no router loaded (apply_vt_swap.py), and the final report and GDS again. The
 # base's constraints serve the revision unchanged.
 ECO_REPAIR_RUN = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl MRE_REPAIR_CLOCKS=0 \
 	MRE_REPAIR_KEEP_PLACEMENT=1 \
 	MRE_REPAIR_NETS="$(abspath $(ECO_RESULTS)/eco_nets_step1.txt $(ECO_RESULTS)/eco_nets_step2.txt)"
+ECO_VT_SWAP_RUN = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_vt_swap.tcl \
+	MRE_VT_SWAPS=$(abspath $(ECO_RESULTS))/6_vt_swaps.txt
 
 eco-route: eco-place
 	@set -e; \
 	sum=$$( sha256sum $(ECO_RESULTS)/6_eco_step2.odb $(ECO_RESULTS)/eco_nets_step1.txt $(ECO_RESULTS)/eco_nets_step2.txt \
-		$(ECO_BASE_SDC) $(ECO_BASE_SPEF) flow/scripts/route_repair.tcl flow/scripts/merge_spef.py | sha256sum | cut -d ' ' -f 1); \
+		$(ECO_BASE_SDC) $(ECO_BASE_SPEF) flow/scripts/route_repair.tcl flow/scripts/merge_spef.py \
+		flow/scripts/route_vt_swap.tcl flow/scripts/apply_vt_swap.py | sha256sum | cut -d ' ' -f 1); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/6_final.sha256 2>/dev/null)" = "$$sum" ]; then \
 		echo "eco-route: up to date"; \
 		exit 0; \
 	fi; \
-	rm -f $(ECO_RESULTS)/6_2_repair* $(ECO_RESULTS)/6_1_fill.* $(ECO_RESULTS)/6_final.*; \
+	rm -f $(ECO_RESULTS)/6_2_repair* $(ECO_RESULTS)/6_1_fill.* $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_vt_swaps.txt; \
 	cp $(ECO_RESULTS)/6_eco_step2.odb $(ECO_RESULTS)/6_2_repair_in.odb; \
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_2_repair_in.sdc; \
 	cp $(ECO_BASE_SPEF) $(ECO_RESULTS)/6_2_repair_before.spef; \
@@ -178,5 +183,38 @@ eco-route: eco-place
 	cp $(ECO_RESULTS)/6_2_repair.odb $(ECO_RESULTS)/6_1_fill.odb; \
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_1_fill.sdc; \
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_final.sdc; \
+	$(ORFS) FLOW_VARIANT=eco do-6_report; \
+	$(ECO_VT_SWAP_RUN) RUN_LOG_NAME_STEM=6_eco_vt_swap; \
+	grep "^vt_swap: .* cells swapped" $(ECO_LOGS)/6_eco_vt_swap.log; \
+	$(ECO_PYTHON) flow/scripts/apply_vt_swap.py --db $(ECO_RESULTS)/6_2_repair.odb --swaps $(ECO_RESULTS)/6_vt_swaps.txt \
+		--out $(ECO_RESULTS)/6_1_fill.odb > $(ECO_LOGS)/6_eco_vt_apply.log 2>&1 || \
+		{ rm -f $(ECO_RESULTS)/6_1_fill.odb; cat $(ECO_LOGS)/6_eco_vt_apply.log; exit 1; }; \
+	grep "^apply_vt_swap: .* cells swapped" $(ECO_LOGS)/6_eco_vt_apply.log; \
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds; \
 	echo $$sum > $(ECO_RESULTS)/6_final.sha256
+
+# The swap script must refuse a list whose old master is not the cell's, a new master of another
+# size, an instance that does not exist and a line of the wrong form, and write no database.
+VT_SWAP_BAD = $(CHECK_WORK)/vt_swap_bad
+
+check-vt-swap-bad: eco-route
+	@set -e; rm -rf $(VT_SWAP_BAD); mkdir -p $(VT_SWAP_BAD); \
+	cell=$$(awk 'NR == 1 {print $$1}' $(ECO_RESULTS)/6_vt_swaps.txt); \
+	old=$$(awk 'NR == 1 {print $$2}' $(ECO_RESULTS)/6_vt_swaps.txt); \
+	new=$$(awk 'NR == 1 {print $$3}' $(ECO_RESULTS)/6_vt_swaps.txt); \
+	test -n "$$cell" || { echo "check-vt-swap-bad: ERROR the revision's swap list is empty, no case to build" >&2; exit 1; }; \
+	echo "$$cell $$new $$old" > $(VT_SWAP_BAD)/old_master.txt; \
+	echo "$$cell $$old TAPCELL_ASAP7_75t_L" > $(VT_SWAP_BAD)/size.txt; \
+	echo "no_such_cell $$old $$new" > $(VT_SWAP_BAD)/instance.txt; \
+	echo "$$cell $$new" > $(VT_SWAP_BAD)/form.txt; \
+	for case in old_master:"is $$old, not $$new" size:"differ in size" instance:"no instance no_such_cell" \
+			form:"expected instance, old master, new master"; do \
+		name=$${case%%:*}; message=$${case#*:}; \
+		if $(ECO_PYTHON) flow/scripts/apply_vt_swap.py --db $(ECO_RESULTS)/6_2_repair.odb --swaps $(VT_SWAP_BAD)/$$name.txt \
+			--out $(VT_SWAP_BAD)/$$name.odb > $(VT_SWAP_BAD)/$$name.log 2>&1; then \
+			echo "FAIL vt_swap_bad $$name: the swap script accepted the list"; exit 1; fi; \
+		grep -q "^apply_vt_swap: ERROR .*$$message" $(VT_SWAP_BAD)/$$name.log || \
+			{ cat $(VT_SWAP_BAD)/$$name.log; echo "FAIL vt_swap_bad $$name: not refused for its fault"; exit 1; }; \
+		test ! -e $(VT_SWAP_BAD)/$$name.odb || { echo "FAIL vt_swap_bad $$name: a database was written"; exit 1; }; \
+		echo "PASS vt_swap_bad $$name: $$(grep '^apply_vt_swap: ERROR' $(VT_SWAP_BAD)/$$name.log)"; \
+	done

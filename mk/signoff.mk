@@ -10,7 +10,7 @@ SIGNOFF_CHECKS = check-scan-shift check-scan-shift-bad check-reset-x-netlist che
 	check-eco-room check-eco-room-bad
 
 ECO_SIGNOFF_CHECKS = check-eco-counts check-eco-counts-bad check-eco-scan-shift check-reset-x-netlist check-vt \
-	check-utilization check-clock-lead check-register-equiv check-register-equiv-bad
+	check-utilization check-clock-lead check-register-equiv check-register-equiv-bad check-vt-swap-bad
 ECO_CHECK_VARS = FINAL_RESULTS=$(ECO_RESULTS) CHECK_WORK=$(CHECK_WORK)/eco ECO_SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
 	RESET_X_NETLIST=$(ECO_RESULTS)/6_final.v VT_DESIGN=$(ECO_RESULTS)/6_final.v
 
