@@ -194,7 +194,8 @@ eco-route: eco-place
 	echo $$sum > $(ECO_RESULTS)/6_final.sha256
 
 # The swap script must refuse a list whose old master is not the cell's, a new master of another
-# size, an instance that does not exist and a line of the wrong form, and write no database.
+# size or with other pins (base cell _59631_, an AO21x1 given AND3x1's pins), an
+# instance that does not exist and a line of the wrong form, and write no database.
 VT_SWAP_BAD = $(CHECK_WORK)/vt_swap_bad
 
 check-vt-swap-bad: eco-route
@@ -207,8 +208,9 @@ check-vt-swap-bad: eco-route
 	echo "$$cell $$old TAPCELL_ASAP7_75t_L" > $(VT_SWAP_BAD)/size.txt; \
 	echo "no_such_cell $$old $$new" > $(VT_SWAP_BAD)/instance.txt; \
 	echo "$$cell $$new" > $(VT_SWAP_BAD)/form.txt; \
+	echo "_59631_ AO21x1_ASAP7_75t_L AND3x1_ASAP7_75t_L" > $(VT_SWAP_BAD)/pins.txt; \
 	for case in old_master:"is $$old, not $$new" size:"differ in size" instance:"no instance no_such_cell" \
-			form:"expected instance, old master, new master"; do \
+			form:"expected instance, old master, new master" pins:"differ in pins"; do \
 		name=$${case%%:*}; message=$${case#*:}; \
 		if $(ECO_PYTHON) flow/scripts/apply_vt_swap.py --db $(ECO_RESULTS)/6_2_repair.odb --swaps $(VT_SWAP_BAD)/$$name.txt \
 			--out $(VT_SWAP_BAD)/$$name.odb > $(VT_SWAP_BAD)/$$name.log 2>&1; then \
