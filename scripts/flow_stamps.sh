@@ -67,6 +67,12 @@ outputs() {
 }
 
 digest=""
+# Kept results are dated at the start of the next second, so that they are newer than every file
+# of a checkout laid out in the same second as the check (touch takes whole seconds plus the count
+# below as microseconds).
+if [[ $action == check ]]; then
+  sleep 1
+fi
 now=$(date +%s)
 count=0
 changed=0
