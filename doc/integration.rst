@@ -43,7 +43,7 @@ neither of which is kept in the repository. The base's views come from the full 
 (``make repair``) and the revision's from its own routed database (``make eco-route``). The target does not run the flow itself, so a missing result stops it with the name
 of the file. The abstract and the timing models are written
 from ``6_final.odb`` by OpenROAD, each in a session of its own started through ORFS's ``run``
-target, and the session logs are kept in ``build/handoff/logs/``.
+target, and the session logs are kept in ``logs/`` of each revision's folder.
 
 =========  ============================  ==========================================================
 View       File                          How it is made
@@ -87,14 +87,14 @@ set ``::clock_tree_built`` to 1 first, so that the helper measures propagated cl
 environment variable ``MRE_SCAN_FREE`` must be unset, because with it ``func`` leaves the two test
 inputs free, as the implementation flow needs.
 
-``HANDOFF_STAGE`` selects another stage of the results, and ``HANDOFF_PARASITICS=placement``
-estimates the parasitics from placement in place of the SPEF. On the routed database of the first
-full pass, ``make handoff`` took 88 s and gave the following views.
+``make handoff`` at the release commit 32fc53f, on the databases of the release run, took about
+5 minutes for both revisions (3 threads a session) and gave the following views. The counts are
+the same for both revisions; the GDS sizes differ.
 
 =======================================  ========================================
-Item                                     first full pass
+Item                                     both revisions, release 1.0
 =======================================  ========================================
-GDS                                      104 MB
+GDS                                      107 MB (base), 108 MB (revision)
 LEF pins                                 1,261 signal pins (M4 and M6 on the west
                                          and east edges, M5 and M7 on the south
                                          edge), ``VDD`` and ``VSS`` on M9
@@ -221,16 +221,13 @@ block's static IR-drop limit of 3% per rail is measured from those pins, so the 
 grid down to the pins adds to it and must come out of the chip's own budget. Signals use M1 to M7
 only, and M8 and M9 carry the block's power grid.
 
-The figures below are from the sign-off run of the base's third full pass (``signoff run
-signoff/mre_engine.toml --record``, RTL e594ea5, flow of commit bc01802) and from the revision's
-sign-off run on its routed database on the repaired base (``signoff run
-signoff/mre_engine_eco.toml --record``, flow of commit 057e07d).
+The figures below are from the release run (``make signoff`` at commit 32fc53f, see Results).
 
 ================================  =============================  =============================
 Figure                            Base                           Revision
 ================================  =============================  =============================
 power, workload activity, TT      28.2 mW (estimate, see below)  28.2 mW (estimate)
-static IR drop, VDD               0.79% (5.6 mV)                 0.80% (5.6 mV)
+static IR drop, VDD               0.80% (5.6 mV)                 0.80% (5.6 mV)
 static IR drop, VSS               0.76% (5.4 mV)                 0.76% (5.4 mV)
 ================================  =============================  =============================
 
@@ -257,25 +254,34 @@ activity                     The power figure uses the bench's workload run, whi
 Results
 -------
 
-The base's figures in this table are from the sign-off run of the third full pass, before the
-repair stage. The base is signed off on the repair stage's database (``make repair``), whose run
-gave SIGNOFF PASS with setup at +0.3 ps, shift-mode hold at +4.0 ps and clock-pin slew at 48.4 ps
-(figures in ``runs/signoff.csv``), and the hand-off views are written from that database. A
-``make signoff`` on a clean checkout gave the base SIGNOFF PASS again with the same figures. The
-revision's figures are from its sign-off run and the project's own checks on its database, built
-on the repaired base. The revision is not signed off, since setup misses by 1.2 ps and ``equiv``
-leaves 4 registers undecided (proved equal by the project's own next-state check).
+Release 1.0 is commit 32fc53f. The figures below are from ``make signoff
+SIGNOFF_RUN_ARGS=--record`` at that commit in a fresh clone, whose build folder held earlier
+results that every stage found up to date by the content of its inputs, and from the project's own
+checks in the same run; they are in ``runs/signoff.csv``. The base is signed off (SIGNOFF PASS, 28
+checks passed, all 10 own checks pass). The revision is not: sign-off gives SIGNOFF OPEN, with every
+check passed but ``equiv``, which leaves 4 registers of the key banks' CRC hash undecided because
+its SAT runs stop at a fixed conflict limit, a ``tool:`` row in ``signoff/pending``. The project's
+own next-state proof (``make check-register-equiv``) proves those four equal, and all 11 own checks
+of the revision pass. The revision's setup margin comes from 5 threshold-voltage swaps made on its
+routed database after its repair, with no wire changed.
 
 =====================================  ============================================  ============================================
-Figure                                 Base, third full pass                         Revision
+Figure                                 Base ``mre_engine``                           Revision ``mre_engine_eco``
 =====================================  ============================================  ============================================
-setup WNS, ``func``, SS                -4.0 ps on 1 endpoint                         -1.2 ps on 1 endpoint
-hold WNS, ``func``, SS, TT and FF      met (+16.3 ps at SS, +11.9 ps at TT)          met (+18.3 ps at SS, +8.4 ps at FF)
-hold WNS, ``shift``                    -4.0 ps at FF on 17 endpoints                 met (+7.2 ps at FF)
-clock insertion delay, ``clk_core``    mean 456.6 ps at SS, 274.9 ps at FF           mean 458.5 ps at SS, 276.1 ps at FF
-clock insertion delay, ``clk_ctrl``    mean 468.7 ps at SS at the port registers     mean 472.2 ps at SS at the port registers
-clock-pin slew at TT                   135.8 ps on 22 pins (limit 60 ps)             52.2 ps, met
-cell count and SLVT share              69,588 cells, 4.09% SLVT                      69,939 cells, 4.11% SLVT
+verdict                                SIGNOFF PASS                                  SIGNOFF OPEN (``equiv``, ``tool:`` row)
+setup WNS, ``func``, SS                +0.3 ps                                       +12.5 ps
+hold WNS, ``func``, SS, TT and FF      +18.3, +14.4 and +7.9 ps                      +18.3, +14.4 and +8.4 ps
+setup WNS, ``shift``, SS               +107.6 ps                                     +104.6 ps
+hold WNS, ``shift``, SS, TT and FF     +10.1, +10.1 and +4.0 ps                      +8.9, +9.7 and +7.2 ps
+clock insertion delay, ``clk_core``    mean 457.1 ps at SS, 275.2 ps at FF           mean 458.5 ps at SS, 276.1 ps at FF
+clock insertion delay, ``clk_ctrl``    mean 470.6 ps at SS                           mean 472.2 ps at SS
+clock-pin slew at TT                   48.4 ps (limit 60 ps)                         52.2 ps
+port-register skew, ``clk_core``, SS   37.3 ps (limit 47.2 ps)                       37.3 ps
+cell count and SLVT share              69,695 cells, 4.09% SLVT                      69,939 cells, 4.11% SLVT
 utilization of the L                   45.9% at the start, 48.7% at the end          45.9% at the start, 48.7% at the end
 throughput and latency (bench)         530.2 Mpps, 13 cycles                         530.2 Mpps, 13 cycles
+DRC, LVS, IR drop                      pass, pass, 0.80%                             pass, pass, 0.80%
 =====================================  ============================================  ============================================
+
+Not run: ``signoff run --release`` on the revision, since a row is pending, and any timing of the
+block inside the chip (the block is one flat level with no hierarchy of its own to time).

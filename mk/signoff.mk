@@ -7,7 +7,7 @@ SIGNOFF_CHECKS = check-scan-shift check-scan-shift-bad check-reset-x-netlist che
 	check-utilization check-utilization-bad check-clock-lead check-clock-lead-bad check-eco-room check-eco-room-bad
 
 .PHONY: signoff signoff-record check-utilization check-utilization-bad check-clock-lead check-clock-lead-bad \
-	check-eco-room check-eco-room-bad
+	check-eco-room check-eco-room-bad check-signoff-verdict-bad
 
 ECO_SIGNOFF_CHECKS = check-eco-counts check-eco-counts-bad check-eco-scan-shift check-reset-x-netlist check-vt \
 	check-utilization check-clock-lead check-register-equiv check-register-equiv-bad check-vt-swap-bad
@@ -15,7 +15,9 @@ ECO_CHECK_VARS = FINAL_RESULTS=$(ECO_RESULTS) CHECK_WORK=$(CHECK_WORK)/eco ECO_S
 	RESET_X_NETLIST=$(ECO_RESULTS)/6_final.v VT_DESIGN=$(ECO_RESULTS)/6_final.v
 
 # full rebuild of both revisions, sign-off runs and own checks
-# Each check runs whatever the ones before it gave, and the summary lists every verdict.
+# Each check runs whatever the ones before it gave, and the summary lists every verdict. A sign-off
+# run is PASS for SIGNOFF PASS, OPEN for SIGNOFF OPEN (exit 0, the pending rows stand, and make
+# signoff does not fail on it) and FAIL otherwise (signoff_verdict.sh).
 # SIGNOFF_RUN_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_RUN_ARGS ?=
 
@@ -26,8 +28,9 @@ signoff:
 	@mkdir -p $(CHECK_WORK)/eco
 	@summary=$(CHECK_WORK)/signoff_summary.txt; : > $$summary; \
 	for revision in mre_engine mre_engine_eco; do \
-		if signoff run signoff/$$revision.toml $(SIGNOFF_RUN_ARGS); then echo "PASS signoff run $$revision" >> $$summary; \
-		else echo "FAIL signoff run $$revision" >> $$summary; fi; \
+		log=$(CHECK_WORK)/signoff_$$revision.log; \
+		{ signoff run signoff/$$revision.toml $(SIGNOFF_RUN_ARGS); echo "exit $$?"; } 2>&1 | tee $$log; \
+		scripts/signoff_verdict.sh $$log $$revision >> $$summary || true; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check RESET_X_NETLIST=$(FINAL_RESULTS)/6_final.v VT_DESIGN=$(FINAL_RESULTS)/6_final.v; \
@@ -90,3 +93,23 @@ check-eco-room-bad:
 	! $(CHECK_ECO_ROOM) --db $(FINAL_RESULTS)/6_final.odb --need 100000 > $(CHECK_WORK)/eco_room_bad.log 2>&1
 	cat $(CHECK_WORK)/eco_room_bad.log
 	test $$(grep -c "^FAIL eco_room" $(CHECK_WORK)/eco_room_bad.log) -eq 2
+
+# The verdict reader must give FAIL for a failed run, a passing verdict with a non-zero exit, a
+# log cut off before its verdict and one with no exit code, and OPEN for an open run.
+VERDICT_CASES = $(CHECK_WORK)/signoff_verdict_cases
+
+check-signoff-verdict-bad:
+	@set -e; rm -rf $(VERDICT_CASES); mkdir -p $(VERDICT_CASES); \
+	printf 'SIGNOFF FAIL x (not signed off): 1 failed\nexit 1\n' > $(VERDICT_CASES)/fail.log; \
+	printf 'SIGNOFF PASS x: 28 passed\nexit 2\n' > $(VERDICT_CASES)/exit.log; \
+	printf 'PASS  lock  1 of 1 items passed\nexit 0\n' > $(VERDICT_CASES)/cut.log; \
+	printf 'SIGNOFF PASS x: 28 passed\n' > $(VERDICT_CASES)/no_exit.log; \
+	printf 'SIGNOFF OPEN x (not signed off): 28 passed; open: equiv\nexit 0\n' > $(VERDICT_CASES)/open.log; \
+	for case in fail exit cut no_exit; do \
+		if line=$$(scripts/signoff_verdict.sh $(VERDICT_CASES)/$$case.log x); then \
+			echo "FAIL signoff_verdict_bad $$case: read as '$$line'"; exit 1; fi; \
+		echo "PASS signoff_verdict_bad $$case: $$line"; \
+	done; \
+	line=$$(scripts/signoff_verdict.sh $(VERDICT_CASES)/open.log x); \
+	case "$$line" in "OPEN signoff run x: "*) echo "PASS signoff_verdict_bad open: $$line" ;; \
+		*) echo "FAIL signoff_verdict_bad open: read as '$$line'"; exit 1 ;; esac

@@ -185,3 +185,89 @@ them, but this was not traced. The stage was taken out of ``make eco-route`` aga
 revision is built as before and stays open on setup at -1.2 ps. A swap of this kind needs the
 repair stage's incremental global and detailed route of the touched nets, which was not run for
 lack of time.
+
+Swaps without the router
+------------------------
+
+The 11 open nets were read in the trial's database: each had lost its whole wire, not a piece of
+it, and each is a net of a swapped cell. A plain database session (``odb`` read alone, no router or
+timer loaded) swapped the same 5 cells on the revision's routed database, and the decoded wire of
+each of their 11 nets came out unchanged. The swap itself keeps the wires, so the router's
+callback in the choosing session took them off.
+
+``make eco-route`` now ends (commit fcbad69) with the flow's final report, ``route_vt_swap.tcl``,
+which reads its extraction at both corners and chooses the swaps as before but writes only their
+list (``6_vt_swaps.txt``) and no database, then ``apply_vt_swap.py``, which makes the listed swaps
+on the repair stage's routed database in a plain database session, and the final report and GDS
+again. The script stops with an error, writing no database, if a cell's master is not the one
+listed, if the new master differs in size or pin names, if a swapped cell moved, or if any wire of
+a swapped cell's nets differs from the one it read. ``make check-vt-swap-bad`` feeds it a wrong old
+master, a master of another size, one with other pins, a missing instance and a short line, and
+each is refused for its own fault with no database written. The checks on a moved cell and on a
+changed wire have no bad input that reaches them, since a plain swap moves neither; the check
+that each net had a wire before the swap was seen to fail on the trial's database
+(``net _00580_ of a swapped cell had no wire before the swap``).
+
+The stage chose the same 5 cells (8 threads, log ``6_eco_vt_swap.log``)::
+
+   vt_swap: before            worst slack max -1.2   worst slack min 8.4   tns max -1.2
+   vt_swap: 5 cells swapped, 0 taken back
+   vt_swap: after             worst slack max 12.5   worst slack min 8.4   tns max 0.0
+   apply_vt_swap: 5 cells swapped, the wires of their 11 nets unchanged
+
+and the second final report gave +12.48 ps of setup.
+
+``make signoff SIGNOFF_RUN_ARGS=--record`` at commit 0ffe562, in a fresh clone whose build folder
+held the results of this build, found every stage of both revisions up to date by content and ran
+both configurations and the own checks. The base gave SIGNOFF PASS (28 passed). The revision
+passed setup and routing, lvs and parasitics, and failed only where its setup row in
+``signoff/pending`` had nothing left under it; ``equiv`` stayed open on the same 4 registers of the
+CRC hash with signoff 1.6d. All 21 own checks of both revisions passed. The setup row was then
+removed (commit 32fc53f).
+
+====================================  ============================  ================================
+Revision, sign-off                    Before the swaps (above)      With the swaps (0ffe562)
+====================================  ============================  ================================
+setup, ``func`` SS                    -1.2 ps, 1 endpoint           +12.5 ps
+worst setup path                      ``u_stats.match_one_back_8``  ``u_media_clock.arrival_rtp[0]``
+\                                     to ``reference_9[30]``        to ``u_stats.stat_rdata[159]``
+hold, ``func`` FF                     +8.4 ps                       +8.4 ps
+hold, ``shift`` FF                    +7.2 ps                       +7.2 ps
+clock-pin slew at TT                  52.2 ps                       52.2 ps
+open nets (routing, lvs)              0                             0
+cells added, removed, resized, moved  244, 0, 2, 0                  244, 0, 7, 0
+SLVT share                            4.11% (2,871 of 69,939)       4.11% (2,876 of 69,939)
+DRC, IR drop                          0, 0.80%                      0, 0.80%
+====================================  ============================  ================================
+
+Release run
+-----------
+
+Release 1.0 is commit 32fc53f. ``make signoff SIGNOFF_RUN_ARGS=--record`` ran at that commit in a
+fresh clone whose build folder held the results above; every stage of both revisions was found up
+to date by the content of its inputs, so nothing was built again. The base gave SIGNOFF PASS with
+28 checks passed. The revision gave SIGNOFF OPEN, 28 checks passed and ``equiv`` open on its
+``tool:`` row (the same 4 CRC registers), so it is not signed off and is released with that row.
+Each figure equals the run at 0ffe562 (``runs/signoff.csv``)::
+
+   SIGNOFF PASS mre_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  slack        39 of 39 items passed, 192 s      (revision)
+   PASS  frozen       5 of 5 items passed, 289 s        (revision)
+   PASS  routing      5 of 5 items passed, 1029 s       (revision)
+   PASS  drc          3 of 3 items passed, 1227 s       (revision)
+   SIGNOFF OPEN mre_engine_eco (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+All 10 own checks of the base and all 11 of the revision passed, the next-state proof of the four
+registers and the swap script's bad cases among them. The summary of that ``make signoff`` wrote
+``PASS signoff run mre_engine_eco`` for the open run, since it read only the exit code, which is 0
+for SIGNOFF OPEN. Since then (``scripts/signoff_verdict.sh``) the summary reads the verdict and
+writes ``OPEN`` for it; its bad cases (``make check-signoff-verdict-bad``, in ``make ci``) give FAIL
+for a failed run, a passing verdict with a non-zero exit, a log without a verdict and one without
+an exit code.
+
+``make handoff`` at the same commit, in the same clone, wrote the views of both revisions from
+these databases. ``signoff run --release`` was not run on either configuration, since a row is
+pending.
+
+The layout picture of the revision, ``runs/images/eco_release.png``, is drawn from its final GDS by
+``make picture``.

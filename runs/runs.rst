@@ -32,6 +32,9 @@ repair_seventh     e594ea5           sign-off   +0.3    0     +4.0    n/a       
 eco_repaired_base  e594ea5 + eco/    sign-off   -1.2    -1    +7.2    n/a       0      10,278      `eco_revision`_
 clean_signoff      e594ea5           sign-off   +0.3    0     +4.0    n/a       0      10,251      `route_repair`_
 eco_vt_swap        e594ea5 + eco/    sign-off   +12.5   0     +7.2    n/a       11 op  n/m         `eco_revision`_
+eco_vt_apply       e594ea5 + eco/    sign-off   +12.5   0     +7.2    n/a       0      10,278      `eco_revision`_
+release_base       e594ea5           sign-off   +0.3    0     +4.0    n/a       0      10,251      `eco_revision`_
+release_eco        e594ea5 + eco/    sign-off   +12.5   0     +7.2    n/a       0      10,278      `eco_revision`_
 =================  ================  =========  ======  ====  ======  ========  =====  ==========  ================
 
 .. _place_trial: place_trial.rst

@@ -26,8 +26,8 @@ mre_engine_eco,exceptions,16
 mre_engine_eco,hold_slack_ns,0.007249
 mre_engine_eco,max_delays_ns,0.943
 mre_engine_eco,period_ns,0.943
-mre_engine_eco,power_mw,28.2271
-mre_engine_eco,setup_slack_ns,-0.001161
+mre_engine_eco,power_mw,28.2273
+mre_engine_eco,setup_slack_ns,0.01248
 mre_engine_eco,synth_cells,55504
 mre_engine_eco,timed_endpoints,50552
 mre_engine_eco,wire_length_um,721856
