@@ -265,6 +265,9 @@ writes ``OPEN`` for it; its bad cases (``make check-signoff-verdict-bad``, in ``
 for a failed run, a passing verdict with a non-zero exit, a log without a verdict and one without
 an exit code.
 
+``signoff run --only equiv`` with ``patience = 16`` in a copy of the revision's configuration
+(signoff 1.6d, after the release run) left the same 4 registers undecided in 245 s.
+
 ``make handoff`` at the same commit, in the same clone, wrote the views of both revisions from
 these databases. ``signoff run --release`` was not run on either configuration, since a row is
 pending.
