@@ -283,5 +283,7 @@ throughput and latency (bench)         530.2 Mpps, 13 cycles                    
 DRC, LVS, IR drop                      pass, pass, 0.80%                             pass, pass, 0.80%
 =====================================  ============================================  ============================================
 
-Not run: ``signoff run --release`` on the revision, since a row is pending, and any timing of the
+``signoff run --release`` on the base, on the same databases after the release run, passed the
+release bars (29 checks passed, figures equal to ``runs/signoff.csv``). Not run: ``signoff run
+--release`` on the revision, since a row is pending, and any timing of the
 block inside the chip (the block is one flat level with no hierarchy of its own to time).

@@ -269,8 +269,14 @@ an exit code.
 (signoff 1.6d, after the release run) left the same 4 registers undecided in 245 s.
 
 ``make handoff`` at the same commit, in the same clone, wrote the views of both revisions from
-these databases. ``signoff run --release`` was not run on either configuration, since a row is
-pending.
+these databases. ``signoff run signoff/mre_engine.toml --release`` (own output folder), run after
+it on the same base databases at commit 24d1cde, which changed no input of the base, gave SIGNOFF
+PASS with 29 checks passed, ``record`` comparing 18 figures with ``runs/signoff.csv``::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mre_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It was not run on the revision, since a row is pending.
 
 The layout picture of the revision, ``runs/images/eco_release.png``, is drawn from its final GDS by
 ``make picture``.

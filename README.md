@@ -32,7 +32,10 @@ content of its inputs), gave the figures below, which are in `runs/signoff.csv`:
   next states equal with a limit of 1,000,000 and fails on an XOR swapped for an XNOR and on a
   missing register. It proves the D-pin next state only, of flat netlists with no asynchronous set
   or clear.
-- `signoff run --release` was not run on the revision, since a row is pending.
+- `signoff run signoff/mre_engine.toml --release`, run after the release run on the same base
+  databases (commit 24d1cde, which changed no input of the base), passed the release bars: SIGNOFF
+  PASS, 29 passed, its figures equal to `runs/signoff.csv`. It was not run on the revision, since a
+  row is pending.
 - `make handoff` wrote the views of both revisions from the same databases.
 
 What is open: the revision's `equiv` row above; the base's thin margins; the RTL has been frozen
