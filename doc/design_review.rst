@@ -6,6 +6,9 @@ with the fix and the test or run that covers it. Rows R1 to R11 came from the re
 architecture before design work. Rows R12 to R15 were found by reading it and were fixed in the
 design from the start. Rows R16 onward were found while the specification was written. Bench runs
 are named as in the testbench. Layout items are covered by the placement run or the sign-off run.
+Rows C1 to C9 came from a review of the designed core clock tree (specification, section Clocks),
+made with only the requirements and the changed specification, before the tree went into a full
+run.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +190,80 @@ are named as in the testbench. Layout items are covered by the placement run or 
      - The first access after a reset is timed from the fifth edge after the rise. A request held
        high across the release is served either way.
      - resets run (an access in the first cycle after each reset ends)
+   * - C1
+     - Every branch gets whole ``BUFx2`` stages, about 17 ps at SS and 10 ps at FF, but the gap
+       between a near branch and the latest one is largely wire, which is about as slow at FF as
+       at SS. A branch 40 ps short at SS and 35 ps at FF is left 6 ps early at SS and 15 ps at FF
+       with two stages, or 11 ps late at SS with three, so the branches cannot all meet at both
+       corners.
+     - high
+     - None yet. Each branch takes the stage count that halves the error of the two corners, and
+       the hold repair runs at both corners. A balance weighted to FF, where hold is decided, is
+       open.
+     - the tree stage's spread of the branch means at both corners (33.6 ps SS and 18.4 ps FF in
+       the tree trials' last run), and hold at FF in the sign-off run
+   * - C2
+     - The macro feeds are fixed repeater chains whose delay follows distance, while the registers
+       follow the latest branch. Context bank 0 lies about 190 um farther from the clock pin than
+       statistics bank 1, and the lead window is only 30 ps wide.
+     - high
+     - Each macro gate takes its own chain, chosen for the larger margin to the 15 to 45 ps bar at
+       the worse corner, against the registers that drive that macro's inputs.
+     - ``make check-clock-lead`` at both corners. At the tree stage of the tree trials' last run,
+       9 of 11 macros were within the bar and statistics banks 2 and 3 led by 13.8 and 13.0 ps at
+       FF.
+   * - C3
+     - The macro gates have no legal site beside the upper-tier clock pins, so each drives its 25 fF
+       pin over a long unrepeated wire, which is slow at both corners and breaks the lead.
+     - high
+     - Partly confirmed on the placed database: channels A and B hold rows up to the north edge,
+       but channel C has none above y = 86 um, and the legalizer moved every ``ICGx8DC`` about
+       41 um from its pin. No change to the floorplan in this release.
+     - ``make check-clock-lead``, and clock-pin slew in the sign-off run
+   * - C4
+     - The macro feed and the register tree share only the clock pin, so 5% OCV applies to almost
+       all of both paths. At SS a 30 ps lead over 250 ps of tree against 220 ps of feed is worth
+       6.5 ps, and the macro inputs need about 50 ps of hold again.
+     - high
+     - The lead window stays the specification's bar before derating. Hold at the macro inputs is
+       repaired at both corners with the derates applied, and the buffers that it adds are counted.
+     - hold at FF and SS in the sign-off run, and the hold-buffer count in the run record
+   * - C5
+     - The plan gave no target for the new tree's insertion delay, no reference for the port
+       delays, and not the clock-pin slew limit.
+     - medium
+     - The specification states the aim (mean ``clk_core`` insertion at most 330 ps at SS), the
+       port reference (the register clock pin nearest the mean arrival) and the slew limit (60 ps
+       at TT).
+     - ``make check-clock-lead`` (insertion), and the clock checks of the sign-off run
+   * - C6
+     - Copies of the output gate hang on the enable from ``hdr_out_tready``, which has 493 ps. Ten
+       or more copies along the east edge load the enable net, and each copy's clock pin is
+       earlier than its registers by a gate and a buffer.
+     - medium
+     - The flow's setup repair sees the gating checks of every copy, and the copy limit (64
+       registers or 100 um) keeps the count down.
+     - setup at SS in the tree trials at global route, and in the sign-off run
+   * - C7
+     - Each gate copy is a latch with no counterpart in the RTL, and an ECO that changes an enable
+       must change every copy.
+     - medium
+     - Copies are named after their gate. The revision's steps map them to the gate, edit them with
+       it, and refuse a copy on another enable.
+     - ``signoff`` equiv on the tree-stage database of the tree trials (passed), and
+       ``make check-eco-copy`` and ``check-eco-copy-bad``
+   * - C8
+     - With ``scan_en`` at 1 every scan flip-flop takes its scan input, and each synchronizer's
+       chain neighbours are in its own domain, so the delay cells at the synchronizer inputs and
+       the control tree's target guard no shift path.
+     - low
+     - No change. The flow's own shift repair leaves ``scan_en`` free so that gated registers are
+       timed, and in that view the synchronizer inputs do capture the other tree. The cells cost
+       12 delay cells.
+     - hold in ``shift`` mode in the sign-off run
+   * - C9
+     - Balancing chains and gate copies sit ahead of the gates and toggle every cycle, about 1 uW
+       a chain stage, so the plan's clock power is not known.
+     - low
+     - The clock group's power is measured on the workload before and after the change.
+     - the power breakdown run record

@@ -527,28 +527,63 @@ Clocks
 
 ``clk_core`` enters on the south edge below the centroid of the standard cells, which lies in the
 lower arm near the inner corner. ``clk_ctrl`` enters on the south edge beside the control port.
-Each has its own tree of ``BUFx12_ASAP7_75t_L``, routed on M5 and above, built by the flow's
-tree builder and then finished by the project's own script in three steps.
+Both trees are routed on M5 and above, and their buffers are LVT.
 
-Gated branches are balanced first. The builder places each clock gate near the top of its own
-subtree and leaves the mean arrival of the registers behind different gates up to 68 ps apart at
-the slow corner. Every pair of branches that differ that much costs hold buffers on the paths
-between them, scan paths included. The script therefore delays each gated branch, and the free
-registers of each domain as one branch, by a chain of ``BUFx2_ASAP7_75t_L`` cells ahead of the
-gate until the branch's mean arrival meets the latest branch's at both corners. A chain stage is
-about 17 ps at the slow corner and 10 ps at the fast one, so a branch ends within about half a
-stage of the target. The control tree is held to the same target as the core tree, because both
-carry the tester's clock in ``shift`` mode.
+The core tree is laid out by the project's own clock script, and the flow's tree builder is given
+the control tree only. Left to the builder, the core tree was 457 ps deep at the slow corner, nearly
+half the period: its root sat 91 um from the pin, it clustered the clock gates over up to 176 um
+under an H-tree, and it delayed the small branches to meet the large ones, so that a register 30 um
+from the pin was reached over about 240 um of tree. The designed tree has these parts, from the
+leaves up:
 
-The macro clock gates come next. The macros' views are typical only, so their 50 ps hold
-requirement applies at the fast corner too. Each macro clock pin is therefore made to arrive about
-30 ps ahead of the registers that drive the macro inputs. The macro input paths can spare it,
-since a register to a macro pin needs little of 943 - 30 - 50 - 30 = 833 ps, and the hold needed
-at the macro inputs drops to about 20 ps plus uncertainty. The builder would treat a macro's gate
-as a leaf and put the macro behind the registers, so the gates are held out of the tree while it
-is built, hung on the nearest tap that is early enough, and finished with a delay chain. A macro
-clock pin loads its gate with 25 fF, which the ``ICGx2`` of the other gates drives with 165 ps of
-slew at the slow corner, so the macro gates are ``ICGx8DC_ASAP7_75t_L``.
+=====================  ========================================================================
+Part                   Structure
+=====================  ========================================================================
+gate copies            A clock gate with more than 64 registers, or whose registers span more
+                       than 100 um (width plus height), is copied. Each copy is on the gate's own
+                       enable and test-enable nets, takes a share of the registers by place, and
+                       is named after the gate with ``_copy_N``.
+gated branches         Every gate and copy stands at the centroid of its registers. It drives
+                       them directly as an ``ICGx4`` when they are at most 24 within 40 um, and
+                       otherwise drives one ``BUFx12`` for each such cluster.
+ungated leaves         The ungated core registers hang on ``BUFx12`` leaf buffers, one for each
+                       cluster of at most 32 registers within 40 um.
+taps                   Gates and leaf buffers are shared into taps of at most 16 within 50 um,
+                       each a ``BUFx16f`` at their centroid.
+trunk                  Up to six taps hang on a ``BUFx24`` node at their centroid, and up to six
+                       nodes on the next, up to the root, a ``BUFx24`` at the clock pin.
+macro taps             The macro gates hang on a separate ``BUFx24`` at the clock pin. Each pair
+                       of macros that face each other across a channel has its own feed from it,
+                       a chain of ``BUFx6f`` cells every 75 um ending in a ``BUFx12f``.
+=====================  ========================================================================
+
+Each gated branch and each ungated leaf is a branch, and the branches are balanced after the tree
+is built. Every pair of branches whose mean arrivals differ costs hold buffers on the paths between
+them, scan paths included. The script therefore delays the short branches by chains of
+``BUFx2_ASAP7_75t_L`` cells until each branch's mean arrival meets the latest branch's at both
+corners, first ahead of a whole tap where every branch below it is short, then ahead of each gate or
+leaf buffer. A chain stage is about 17 ps at the slow corner and 10 ps at the fast one. The control
+tree is held to the same target as the core tree, because both carry the tester's clock in
+``shift`` mode.
+
+The core tree aims at a mean register insertion delay of at most 330 ps at SS, with the macro
+leads below, clock-pin slew of at most 60 ps at TT, and the registers on port paths within 5% of
+the period or 30 ps of the mean at every corner. The port delays of both modes count from the
+register clock pin nearest the mean arrival of their clock, so they follow the tree's insertion at
+every corner.
+
+The macros' views are typical only, so their 50 ps hold requirement applies at the fast corner too.
+Each macro clock pin is therefore made to arrive 15 to 45 ps ahead of the registers that drive the
+macro inputs, at both corners. The macro input paths can spare it, since a register to a macro pin
+needs little of 943 - 30 - 50 - 30 = 833 ps, and the hold needed at the macro inputs drops to about
+20 ps plus uncertainty. The macro feeds come from the pin on their own, so that they are early
+whatever depth the register tree has, and each macro gate takes the shortest chain that brings
+its lead within the 15 to 45 ps bar at both corners, since each picosecond of lead at the fast
+corner spares hold buffers at the macro inputs. Where no chain does, it takes the one with the
+larger margin at the worse corner. A long wire is nearly as slow at the fast corner
+as at the slow one while a cell is not, which is why the feeds are repeated. A macro clock pin loads
+its gate with 25 fF, which an ``ICGx2`` drives with 165 ps of slew at the slow corner, so the macro
+gates are ``ICGx8DC_ASAP7_75t_L``.
 
 Hold is then repaired at both corners in ``func`` with the scan enable left free, so that the
 shift paths are repaired at the core period too, and once more in ``shift`` mode in a session of

@@ -34,6 +34,18 @@ proc is_clock_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
 }
 
+# The registers behind a clock gate, or behind a leaf buffer of ungated registers, form a branch.
+proc is_branch_head {inst} {
+  return [expr {[is_clock_gate $inst] || [string match clock_leaf_* [$inst getName]]}]
+}
+
+proc head_pin {inst} {
+  if {[is_clock_gate $inst]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
 # the clock gate above a clock net, or free:PORT in the ungated part of the tree
 proc clock_branch {net} {
   set start [$net getName]
@@ -49,7 +61,7 @@ proc clock_branch {net} {
     set driver [driver_of $net]
     if {$driver eq ""} break
     set inst [$driver getInst]
-    if {[is_clock_gate $inst]} {
+    if {[is_branch_head $inst]} {
       set branch [$inst getName]
       break
     }
@@ -66,7 +78,7 @@ proc clock_domain {branch} {
   if {[string match free:* $branch]} {
     return [string range $branch 5 end]
   }
-  return [clock_domain [clock_branch [[[$::block findInst $branch] findITerm CLK] getNet]]]
+  return [clock_domain [clock_branch [[head_pin [$::block findInst $branch]] getNet]]]
 }
 
 # mean register arrival of each branch, {branch {slow fast count}}
@@ -201,33 +213,7 @@ proc branch_pins {branch} {
   if {[string match free:* $branch]} {
     return $::free_pins([string range $branch 5 end])
   }
-  return [list [[$::block findInst $branch] findITerm CLK]]
-}
-
-# buffer outputs on the ungated part of a domain's tree, {net x y slow fast}
-proc clock_taps {port} {
-  set taps {}
-  set pending [list [[$::block findBTerm $port] getNet]]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "A"} continue
-      set inst [$iterm getInst]
-      if {![is_clock_buffer $inst]} continue
-      set output [[$inst findITerm Y] getNet]
-      if {[string match clock_delay_* [$inst getName]]} {
-        lappend pending $output
-        continue
-      }
-      # dummy loads drive nothing
-      if {$output eq "NULL"} continue
-      lassign [$inst getLocation] x y
-      lappend taps [list [$output getName] [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}] {*}[pin_arrival "[$inst getName]/Y"]]
-      lappend pending $output
-    }
-  }
-  return $taps
+  return [list [head_pin [$::block findInst $branch]]]
 }
 
 # Clock pin slew
@@ -251,6 +237,8 @@ proc split_clock_nets {distance_um slew_ps} {
     if {$net eq "NULL" || [llength [$net getBTerms]] || [llength $pins] < 4} continue
     set driver [driver_of $net]
     if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} continue
+    # the core trunk and its leaves are laid out whole
+    if {[string match clock_* [[$driver getInst] getName]]} continue
     lassign [[$driver getInst] getLocation] driver_x driver_y
     set farthest 0
     set worst_slew 0.0
@@ -286,11 +274,7 @@ proc split_clock_nets {distance_um slew_ps} {
 }
 split_clock_nets 50.0 40.0
 
-# Macro clock gates
-# Macro clock pins should lead the registers that drive them by about 30 ps, which takes most of
-# the macros' 50 ps hold off the data paths. Each gate is hung on the nearest tap that is early
-# enough, and a chain ahead of the gate makes up the rest once the branches are balanced. The
-# gates are hung first, because their wires load the taps that the branches hang from.
+# free registers of each domain, delayed as one branch
 set ::free_pins(clk_core) [free_points [[$::block findBTerm clk_core] getNet]]
 set ::free_pins(clk_ctrl) [free_points [[$::block findBTerm clk_ctrl] getNet]]
 puts "clock: free registers delayed at [llength $::free_pins(clk_core)] points on clk_core, [llength $::free_pins(clk_ctrl)] on clk_ctrl"
@@ -298,52 +282,6 @@ set means [branch_means]
 foreach domain {clk_core clk_ctrl} {
   puts [format "clock: %s before balancing, branch means spread %.1f ps slow, %.1f ps fast" \
     $domain [spread $means $domain 0] [spread $means $domain 1]]
-}
-set macro_lead 30.0
-set latest 0.0
-dict for {branch mean} $means {
-  set latest [expr {max($latest, [lindex $mean 0])}]
-}
-set taps [clock_taps clk_core]
-set gate_delay [dict create]
-foreach entry $::mre_macro_gates {
-  # gate and wire, first guess at the slow corner
-  dict set gate_delay [lindex $entry 0] 40.0
-}
-foreach pass {1 2} {
-  foreach entry $::mre_macro_gates {
-    lassign $entry gate_name original macro_name
-    set gate [$::block findInst $gate_name]
-    lassign [$gate getLocation] x y
-    set x [expr {double($x) / $::dbu}]
-    set y [expr {double($y) / $::dbu}]
-    set best ""
-    set best_distance 1e9
-    foreach tap $taps {
-      lassign $tap net tap_x tap_y slow fast
-      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-      if {$slow + [dict get $gate_delay $gate_name] + 5.0 > $latest - $macro_lead} continue
-      if {$distance < $best_distance} {
-        set best $tap
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} {
-      error "clock: no tap early enough for $macro_name"
-    }
-    set clock_pin [$gate findITerm CLK]
-    if {[$clock_pin getNet] ne "NULL"} {
-      $clock_pin disconnect
-    }
-    $clock_pin connect [$::block findNet [lindex $best 0]]
-    dict set chosen $gate_name $best
-  }
-  estimate_parasitics -placement
-  foreach entry $::mre_macro_gates {
-    lassign $entry gate_name original macro_name
-    set tap_slow [lindex [dict get $chosen $gate_name] 3]
-    dict set gate_delay $gate_name [expr {[lindex [pin_arrival "$macro_name/clk"] 0] - $tap_slow}]
-  }
 }
 
 # Gated branches
@@ -412,21 +350,114 @@ proc balance_branches {passes dead_band} {
   }
 }
 
+# Whole taps first: a tap whose every branch is short of the target by a stage or more is delayed
+# ahead of the tap, which takes one chain in place of one for each branch below it.
+proc tap_branches {net} {
+  set heads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_branch_head $inst]} {
+      lappend heads [$inst getName]
+    } elseif {[is_clock_buffer $inst]} {
+      lappend heads {*}[tap_branches [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $heads
+}
+
+set means [branch_means]
+set tap_chains 0
+foreach tap [$::block getInsts] {
+  if {![string match clock_tap_* [$tap getName]]} continue
+  set steps 1000
+  foreach branch [tap_branches [[$tap findITerm Y] getNet]] {
+    if {![dict exists $means $branch]} continue
+    lassign [dict get $means $branch] slow fast
+    set steps [expr {min($steps, int(floor(min(($::target_slow - $slow) / $::stage_slow, ($::target_fast - $fast) / $::stage_fast))))}]
+  }
+  if {$steps > 0 && $steps < 1000} {
+    delay_pin [$tap findITerm A] $steps
+    incr tap_chains $steps
+  }
+}
+estimate_parasitics -placement
+puts "clock: $tap_chains delay cells ahead of whole taps"
+
 balance_branches 3 0.5
 
-# macro chains
-set macro_slow [expr {$::target_slow - $macro_lead}]
-set macro_fast [expr {$::target_fast - $macro_lead}]
+# Macro chains
+# The lead is taken over the registers that drive each macro's inputs, as the lead check takes it.
+# Each chain is the shortest that brings the lead within the 15 to 45 ps bar at both corners, since
+# every picosecond of lead at the fast corner spares hold buffers at the macro inputs. The macro
+# paths carry more wire than the register branches and come relatively later at the fast corner,
+# so where no length meets the bar at both, the chain leaves the larger margin at the worse one.
+proc macro_drivers {macro_name} {
+  set data_pins {}
+  foreach pin [get_pins -of_objects [get_cells $macro_name] -filter "direction == input"] {
+    if {![get_property $pin is_clock]} {
+      lappend data_pins $pin
+    }
+  }
+  if {![llength $data_pins]} {
+    error "clock: macro $macro_name has no data inputs"
+  }
+  set names {}
+  foreach driver [get_fanin -to $data_pins -flat -startpoints_only -only_cells] {
+    if {[string match *DF* [get_property $driver ref_name]]} {
+      lappend names [get_full_name $driver]
+    }
+  }
+  return $names
+}
+
+proc driver_mean {macro_name} {
+  if {![info exists ::macro_drivers($macro_name)]} {
+    set ::macro_drivers($macro_name) [macro_drivers $macro_name]
+  }
+  set slow 0.0
+  set fast 0.0
+  set count 0
+  foreach driver $::macro_drivers($macro_name) {
+    lassign [pin_arrival "$driver/CLK"] driver_slow driver_fast
+    set slow [expr {$slow + $driver_slow}]
+    set fast [expr {$fast + $driver_fast}]
+    incr count
+  }
+  if {!$count} {
+    return [list $::target_slow $::target_fast]
+  }
+  return [list [expr {$slow / $count}] [expr {$fast / $count}]]
+}
+
 foreach pass {1 2} {
   foreach entry $::mre_macro_gates {
-    lassign $entry gate_name original macro_name
+    lassign $entry gate_name macro_name
     lassign [pin_arrival "$macro_name/clk"] slow fast
-    set steps [expr {round((($macro_slow - $slow) / $::stage_slow + ($macro_fast - $fast) / $::stage_fast) / 2.0)}]
+    lassign [driver_mean $macro_name] driver_slow driver_fast
     set clock_pin [[$::block findInst $gate_name] findITerm CLK]
-    if {$steps > 0} {
-      delay_pin $clock_pin $steps
-    } elseif {$steps < 0} {
-      undelay_pin $clock_pin [expr {-$steps}]
+    set best ""
+    set best_margin -1e9
+    for {set steps -[chain_length $clock_pin]} {$steps <= 8} {incr steps} {
+      set lead_slow [expr {$driver_slow - $slow - $steps * $::stage_slow}]
+      set lead_fast [expr {$driver_fast - $fast - $steps * $::stage_fast}]
+      set margin [expr {min($lead_slow - 15.0, 45.0 - $lead_slow, $lead_fast - 15.0, 45.0 - $lead_fast)}]
+      if {$margin >= 0.0} {
+        set best $steps
+        break
+      }
+      if {$margin > $best_margin} {
+        set fallback $steps
+        set best_margin $margin
+      }
+    }
+    if {$best eq ""} {
+      set best $fallback
+    }
+    if {$best > 0} {
+      delay_pin $clock_pin $best
+    } elseif {$best < 0} {
+      undelay_pin $clock_pin [expr {-$best}]
     }
   }
   estimate_parasitics -placement
@@ -445,11 +476,13 @@ dict for {branch mean} $means {
 }
 puts "clock: $chained delay cells in the branch chains"
 foreach entry $::mre_macro_gates {
-  lassign $entry gate_name original macro_name
+  lassign $entry gate_name macro_name
   lassign [pin_arrival "$macro_name/clk"] slow fast
+  set gate_clock [[$::block findInst $gate_name] findITerm CLK]
+  lassign [driver_mean $macro_name] driver_slow driver_fast
   puts [format "clock: %-44s on %-28s chain %2d, slow %6.1f fast %6.1f ps, lead %5.1f slow %5.1f fast" $macro_name \
-    [lindex [dict get $chosen $gate_name] 0] [chain_length [[$::block findInst $gate_name] findITerm CLK]] \
-    $slow $fast [expr {$::target_slow - $slow}] [expr {$::target_fast - $fast}]]
+    [[$gate_clock getNet] getName] [chain_length [[$::block findInst $gate_name] findITerm CLK]] \
+    $slow $fast [expr {$driver_slow - $slow}] [expr {$driver_fast - $fast}]]
 }
 foreach domain {clk_core clk_ctrl} {
   puts [format "clock: %s after balancing, branch means spread %.1f ps slow, %.1f ps fast" \
