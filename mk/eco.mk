@@ -93,7 +93,8 @@ ECO_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5
 ECO_PYTHON = openroad -python -exit -no_init -threads $(ECO_CORES)
 ECO_SCRIPTS = flow/scripts/eco_diff.py flow/scripts/eco_place.tcl scripts/check_eco_counts.py
 
-.PHONY: eco-place eco-route check-eco-counts check-eco-counts-bad check-eco-scan-shift check-vt-swap-bad
+.PHONY: eco-place eco-route check-eco-counts check-eco-counts-bad check-eco-copy check-eco-copy-bad \
+	check-eco-scan-shift check-vt-swap-bad
 
 # $(1) step, $(2) start database, $(3) start chain list
 define eco_place_step
@@ -145,6 +146,68 @@ check-eco-counts-bad: eco-place
 		> $(CHECK_WORK)/eco_counts_bad.log 2>&1
 	grep "^FAIL eco_counts" $(CHECK_WORK)/eco_counts_bad.log
 	grep -q "^FAIL eco_counts step1: [0-9]* cells added, moved or resized, over the limit of 5" $(CHECK_WORK)/eco_counts_bad.log
+
+# Clock gate copies
+# eco_diff.py takes a copy of a clock gate (X_copy_1) in its start database for the gate itself.
+# Step 2 is made again from its start database with a copy of u_ctrl_port.u_access_gate.u_icg
+# added, the gate whose enable step 2 changes. It must report, add and count exactly what step 2
+# did and be proved equivalent with the copy. A copy on another enable, test enable or clock than
+# its gate, or one named after a gate that does not exist, must be refused by name with no edits
+# written.
+ECO_COPY = $(CHECK_WORK)/eco_copy
+ECO_COPY_GATE = u_ctrl_port.u_access_gate.u_icg
+ECO_COPY_OTHER = u_ctrl_port.u_command_gate.u_icg
+ECO_COPY_BUILD = openroad -exit -no_init -threads $(ECO_CORES) tests/cases/eco_gate_copy.tcl
+ECO_STEP2_NETLIST = $(ECO_FLOW)/step2/results/asap7/mre_engine/base/1_2_yosys.v
+
+check-eco-copy: eco-place
+	@set -e; work=$(ECO_COPY)/good; rm -rf $$work; mkdir -p $$work; \
+	ECO_COPY_DB_IN=$(ECO_RESULTS)/6_eco_step1.odb ECO_COPY_DB_OUT=$$work/start.odb ECO_COPY_GATE=$(ECO_COPY_GATE) \
+		ECO_COPY_CASE=good $(ECO_COPY_BUILD) > $$work/case.log 2>&1 || \
+		{ tail -20 $$work/case.log; echo "FAIL eco_copy: the case could not be built"; exit 1; }; \
+	grep "^case:" $$work/case.log; \
+	$(ECO_PYTHON) flow/scripts/eco_diff.py --db $$work/start.odb --netlist $(ECO_STEP2_NETLIST) \
+		$(addprefix --liberty ,$(ECO_LIBERTY)) --prefix eco_step2 --limit $(ECO_LIMIT) --edits $$work/edits.tcl \
+		> $$work/diff.log 2>&1 || { tail -20 $$work/diff.log; echo "FAIL eco_copy: eco_diff.py refused the copy"; exit 1; }; \
+	grep "^eco_diff: .* is a copy of clock gate $(ECO_COPY_GATE)$$\|^eco_diff: copy " $$work/diff.log; \
+	grep -q "^eco_diff: .* is a copy of clock gate $(ECO_COPY_GATE)$$" $$work/diff.log || \
+		{ echo "FAIL eco_copy: the copy was not taken for its gate"; exit 1; }; \
+	for line in "cells added" "registers or ports changed"; do \
+		expected=$$(grep "^eco_diff: [0-9]* $$line" $(ECO_LOGS)/6_eco_step2_diff.log) || \
+			{ echo "FAIL eco_copy: no '$$line' line in step 2's own log"; exit 1; }; \
+		found=$$(grep "^eco_diff: [0-9]* $$line" $$work/diff.log); \
+		test "$$found" = "$$expected" || { echo "FAIL eco_copy: '$$found', step 2 gave '$$expected'"; exit 1; }; \
+	done; \
+	ECO_DB_IN=$$work/start.odb ECO_EDITS=$$work/edits.tcl ECO_CHAINS_IN=$(ECO_RESULTS)/eco_scan_chains_step1.txt \
+		ECO_DB_OUT=$$work/end.odb ECO_VERILOG_OUT=$$work/end.v ECO_CHAINS_OUT=$$work/chains.txt ECO_NETS_OUT=$$work/nets.txt \
+		openroad -exit -no_init -threads $(ECO_CORES) flow/scripts/eco_place.tcl > $$work/place.log 2>&1 || \
+		{ tail -20 $$work/place.log; echo "FAIL eco_copy: eco_place.tcl failed"; exit 1; }; \
+	$(ECO_PYTHON) scripts/check_eco_counts.py --before $$work/start.odb --after $$work/end.odb --limit $(ECO_LIMIT) \
+		--label step2 > $$work/counts.txt 2>&1 || { cat $$work/counts.txt; echo "FAIL eco_copy: counts"; exit 1; }; \
+	found=$$(grep "eco_counts" $$work/counts.txt); \
+	expected=$$(grep "eco_counts" $(ECO_RESULTS)/6_eco_step2_counts.txt); \
+	test -n "$$expected" -a "$$found" = "$$expected" || { echo "FAIL eco_copy: '$$found', step 2 gave '$$expected'"; exit 1; }; \
+	$(ECO_PYTHON) flow/scripts/eco_diff.py --verify --db $$work/end.odb --netlist $(ECO_STEP2_NETLIST) \
+		$(addprefix --liberty ,$(ECO_LIBERTY)) > $$work/verify.log 2>&1 || \
+		{ tail -20 $$work/verify.log; echo "FAIL eco_copy: not proved equivalent"; exit 1; }; \
+	echo "PASS eco_copy: $${found#*: }, proved equivalent at $$(sed -n 's/.* at \([0-9]*\) register.*/\1/p' $$work/verify.log) points"
+
+check-eco-copy-bad: eco-synth $(if $(filter $(REPAIR_WORK)/6_final.odb,$(ECO_BASE)),repair)
+	@set -e; work=$(ECO_COPY)/bad; rm -rf $$work; mkdir -p $$work; \
+	for case in enable:"has ENA on" test_enable:"has SE on" clock:"is clocked from" original:"which is not in the database"; do \
+		name=$${case%%:*}; message=$${case#*:}; \
+		ECO_COPY_DB_IN=$(ECO_BASE) ECO_COPY_DB_OUT=$$work/$$name.odb ECO_COPY_GATE=$(ECO_COPY_GATE) \
+			ECO_COPY_OTHER=$(ECO_COPY_OTHER) ECO_COPY_CASE=$$name $(ECO_COPY_BUILD) > $$work/$$name.case.log 2>&1 || \
+			{ tail -20 $$work/$$name.case.log; echo "FAIL eco_copy_bad $$name: the case could not be built"; exit 1; }; \
+		if $(ECO_PYTHON) flow/scripts/eco_diff.py --db $$work/$$name.odb --netlist $(ECO_STEP2_NETLIST) \
+			$(addprefix --liberty ,$(ECO_LIBERTY)) --prefix eco_step2 --limit $(ECO_LIMIT) --edits $$work/$$name.tcl \
+			> $$work/$$name.log 2>&1; then \
+			echo "FAIL eco_copy_bad $$name: eco_diff.py accepted the copy"; exit 1; fi; \
+		grep -q "^eco_diff: ERROR .*$(ECO_COPY_GATE)[a-z_]*_copy_[0-9]* .*$$message" $$work/$$name.log || \
+			{ tail -5 $$work/$$name.log; echo "FAIL eco_copy_bad $$name: not refused for its fault"; exit 1; }; \
+		test ! -e $$work/$$name.tcl || { echo "FAIL eco_copy_bad $$name: edits were written"; exit 1; }; \
+		echo "PASS eco_copy_bad $$name: $$(grep '^eco_diff: ERROR' $$work/$$name.log)"; \
+	done
 
 # scan shift through every chain of the revision
 ECO_SCAN_NETLIST ?= $(ECO_RESULTS)/6_eco_step2.v

@@ -9,8 +9,9 @@ SIGNOFF_CHECKS = check-scan-shift check-scan-shift-bad check-reset-x-netlist che
 .PHONY: signoff signoff-record check-utilization check-utilization-bad check-clock-lead check-clock-lead-bad \
 	check-eco-room check-eco-room-bad check-signoff-verdict-bad
 
-ECO_SIGNOFF_CHECKS = check-eco-counts check-eco-counts-bad check-eco-scan-shift check-reset-x-netlist check-vt \
-	check-utilization check-clock-lead check-register-equiv check-register-equiv-bad check-vt-swap-bad
+ECO_SIGNOFF_CHECKS = check-eco-counts check-eco-counts-bad check-eco-copy check-eco-copy-bad check-eco-scan-shift \
+	check-reset-x-netlist check-vt check-utilization check-clock-lead check-register-equiv check-register-equiv-bad \
+	check-vt-swap-bad
 ECO_CHECK_VARS = FINAL_RESULTS=$(ECO_RESULTS) CHECK_WORK=$(CHECK_WORK)/eco ECO_SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
 	RESET_X_NETLIST=$(ECO_RESULTS)/6_final.v VT_DESIGN=$(ECO_RESULTS)/6_final.v
 

@@ -278,5 +278,57 @@ PASS with 29 checks passed, ``record`` comparing 18 figures with ``runs/signoff.
 
 It was not run on the revision, since a row is pending.
 
-The layout picture of the revision, ``runs/images/eco_release.png``, is drawn from its final GDS by
-``make picture``.
+The layout picture of the revision, ``runs/images/eco_release.png``, was drawn from its final GDS by
+``make picture``, which then drew the layers in KLayout.
+
+Clock gate copies
+-----------------
+
+A base whose clock tree copies a clock gate (``X_copy_1`` and so on, on the gate's enable and
+test enable, sharing its registers) was refused by ``eco_diff.py``, which took each copy for a
+register missing from the step's netlist. ``eco_diff.py`` now takes such a copy for its gate when
+it is a clock gate of the same kind, its ``ENA`` and ``SE`` are on the gate's nets or on nets of
+the same structure, and its clock comes through buffers from the gate's clock. Registers behind a
+copy are read as behind the gate. A copy takes every edit of the gate's inputs, and it is never
+counted as a changed or added register. Any other copy is refused by name::
+
+   eco_diff: ERROR clock gate copy u_ctrl_port.u_access_gate.u_icg_copy_1 has ENA on u_ctrl_port.command_load, which differs from ENA of u_ctrl_port.u_access_gate.u_icg (u_ctrl_port.access_load)
+   eco_diff: ERROR u_ctrl_port.u_access_gate.u_icg_spare_copy_1 is named as a copy of clock gate u_ctrl_port.u_access_gate.u_icg_spare, which is not in the database
+
+``eco_place.tcl`` hangs a new flip-flop behind a copied gate on the nearest leaf of the gate and
+all its copies.
+
+Neither step adds, removes or resizes a clock gate. Step 1 adds one flip-flop
+(``u_stats.timestamp_changed_9``) behind ``u_stats.u_gate_9.u_icg``. Step 2 changes the enable
+logic of ``u_ctrl_port.u_access_gate.u_icg`` and ``u_ctrl_port.u_rdata_gate.u_icg`` through the
+decode of ``core_access``, and ``eco_diff.py`` mends it inside the enable cone, so both gates keep
+their ``ENA`` nets.
+
+The routed base was not available, so the cases were run on the clock-tree database of the flow
+rebuild (``4_cts.odb``), with each step made there the way ``make eco-place`` makes it. A copy was
+added by ``tests/cases/eco_gate_copy.tcl``:
+
+============================================  =================================================
+Case                                          Result
+============================================  =================================================
+step 1, copy of ``u_stats.u_gate_9.u_icg``    161 cells added, edits identical to those without
+with 38 of its 76 clock pins                  the copy, the new flip-flop on the copy's leaf,
+                                              proved at 26,939 points
+step 2 from step 1, copy of                   69 added, none removed, resized or moved, as
+``u_ctrl_port.u_access_gate.u_icg``           without the copy, proved at 26,961 points
+(``make check-eco-copy``)
+copy with another enable, test enable or      each refused by name, no edits written
+clock, or of a missing gate
+(``make check-eco-copy-bad``)
+============================================  =================================================
+
+The path where a gate's own ``ENA`` pin is moved was run on the synthesized database with a
+netlist whose ``u_stats.u_gate_9.u_icg`` enable was inverted by hand. Gate and copy were moved to
+the same net and proved. With the copy left out of the edit, the proof failed at
+``u_stats.u_gate_9.u_icg_copy_1/ENA``.
+
+The first version put every copy input into the proof. Step 2 then made the same edits but
+reported 16 changed registers against 15, because the extra outputs changed the counterexamples
+that the proof returned. Only copy inputs that differ in structure from the gate's are now
+compared, so a database with copies gives the same rounds as one without. The same runs showed
+that an empty counterexample from ABC stopped ``eco_diff.py`` with a traceback, which is fixed.

@@ -122,6 +122,7 @@ class CellModel:
         self.outputs = []
         self.functions = {}
         self.sequential = False
+        self.clock_gate = None
 
 
 def read_liberty(files):
@@ -131,6 +132,7 @@ def read_liberty(files):
     direction_line = re.compile(r'^\s*direction\s*:\s*"?(\w+)')
     function_line = re.compile(r'^\s*function\s*:\s*"([^"]*)"')
     state_line = re.compile(r'^\s*(ff|latch|ff_bank|latch_bank|statetable)\s*\(|^\s*clock_gating_integrated_cell\s*:')
+    gating_line = re.compile(r'^\s*clock_gating_integrated_cell\s*:\s*"?(\w+)')
     for path in files:
         opener = gzip.open if path.endswith(".gz") else open
         cell = None
@@ -161,6 +163,9 @@ def read_liberty(files):
                     continue
                 if state_line.match(line):
                     cell.sequential = True
+                match = gating_line.match(line)
+                if match:
+                    cell.clock_gate = match.group(1)
     return cells
 
 
@@ -243,6 +248,7 @@ class Netlist:
         self.odb_names = {}
         self.net_names = set()
         self.masters = set()
+        self.aliases = {}
 
     def add_pin(self, cell, pin, net, output):
         cell.pins[pin] = net
@@ -267,6 +273,7 @@ class Netlist:
         twin.odb_names = dict(self.odb_names)
         twin.net_names = set(self.net_names)
         twin.masters = self.masters
+        twin.aliases = self.aliases
         return twin
 
 
@@ -413,7 +420,7 @@ def leaf_key(netlist, net):
         return ("undriven", netlist.tag, net)
     if cell_name is None:
         return ("const", pin) if pin.startswith("const") else ("port", pin)
-    return ("leaf", register_key(cell_name), pin)
+    return ("leaf", register_key(netlist.aliases.get(cell_name, cell_name)), pin)
 
 
 def constant(key):
@@ -658,7 +665,7 @@ def prove(edited, new, sinks, folder):
     text = result.stdout + result.stderr
     if "Networks are equivalent" in text:
         return True, None, []
-    match = re.search(r"Input pattern:\s*(.*)", text)
+    match = re.search(r"Input pattern:[ \t]*(.*)", text)
     if "NOT EQUIVALENT" not in text or not match:
         fail(f"ABC could not decide the comparison:\n{text[-2000:]}")
     example = {}
@@ -684,6 +691,34 @@ print(f"eco_diff: database {args.db}, {len(original.cells)} logic cells")
 new = read_verilog(args.netlist, library, liberty_files, args.top)
 print(f"eco_diff: netlist {args.netlist}, {len(new.cells)} cells")
 
+
+# Clock gate copies
+# The clock tree may copy a clock gate and share its registers among the gate and its copies
+# (X_copy_1, X_copy_2 and so on), which synthesis never has. A copy stands for its original: its
+# output is read as the original's, its inputs are held to the original's, and it follows every
+# edit of them. A name that the new netlist has as a register is never taken for a copy.
+COPY_NAME = re.compile(r"^(.+)_copy_\d+$")
+new_register_keys = {register_key(name) for name, cell in new.cells.items() if cell.kind != "gate"}
+copies = defaultdict(list)
+for name, cell in sorted(original.cells.items()):
+    match = COPY_NAME.match(name)
+    if cell.kind == "gate" or match is None or register_key(name) in new_register_keys:
+        continue
+    source = original.aliases.get(match.group(1), match.group(1))
+    gate = original.cells.get(source)
+    if gate is None:
+        fail(f"{name} is named as a copy of clock gate {source}, which is not in the database")
+    model = library.cells.get(cell.master)
+    source_model = library.cells.get(gate.master)
+    if model is None or source_model is None or source_model.clock_gate is None \
+            or model.clock_gate != source_model.clock_gate \
+            or sorted(model.inputs) != sorted(source_model.inputs) \
+            or sorted(model.outputs) != sorted(source_model.outputs):
+        fail(f"{name} ({cell.master}) is named as a copy of {source} ({gate.master}) but is not the same "
+             "clock gate")
+    original.aliases[name] = source
+    copies[register_key(source)].append(name)
+
 signatures = Signatures()
 original_order = gate_order(original)
 new_order = gate_order(new)
@@ -699,6 +734,8 @@ def sequential(netlist):
         if cell.kind == "gate":
             continue
         if any(fnmatch.fnmatchcase(cell.name, pattern) for pattern in FLOW_SEQUENTIAL):
+            continue
+        if cell.name in netlist.aliases:
             continue
         key = register_key(cell.name)
         if key in found:
@@ -729,6 +766,25 @@ for port in new.outputs:
     if port not in original.outputs:
         fail(f"output port {port} is not in the database")
 
+# Each input of a copy must be on its original's net or on one of the same logic, which for the
+# clock means a net of the same clock tree reached through buffers or pairs of inverters.
+for key, names in sorted(copies.items()):
+    gate = base_registers[key]
+    for name in names:
+        cell = original.cells[name]
+        for pin in sorted(library.cells[cell.master].inputs):
+            net = cell.pins.get(pin)
+            source_net = gate.pins.get(pin)
+            if net == source_net or (net is not None and source_net is not None
+                                     and base_signature.get(net) == base_signature.get(source_net)):
+                continue
+            if pin in CLOCK_PINS:
+                fail(f"clock gate copy {name} is clocked from {net}, which is not the clock of {gate.name} "
+                     f"({source_net})")
+            fail(f"clock gate copy {name} has {pin} on {net}, which differs from {pin} of {gate.name} "
+                 f"({source_net})")
+        print(f"eco_diff: {name} ({cell.master}) is a copy of clock gate {gate.name}")
+
 
 def ignored_port(port):
     return any(fnmatch.fnmatchcase(port, pattern) for pattern in args.ignore_port)
@@ -741,6 +797,40 @@ for key, new_cell in sorted(new_registers.items()):
         if pin not in new_cell.outputs:
             sinks.append((key, pin))
 sinks += [(None, port) for port in sorted(new.outputs) if not ignored_port(port)]
+
+# inputs of clock gate copies, as (copy, register key of its original, pin), after the sinks
+copy_sinks = [(name, key, pin) for key, pin in sinks if key in copies for name in copies[key]]
+
+
+def sink_label(index, compared):
+    if index >= len(sinks):
+        name, key, pin = compared[index - len(sinks)]
+        return key, f"{name}/{pin}"
+    key, pin = sinks[index]
+    if key is None:
+        return pin, pin
+    return key, f"{new_registers[key].name}/{pin}"
+
+
+# A copy input on its original's net, or on one of the same structure, is proved with the original.
+# Only the others are compared, so that the proof and its counterexamples stay those of the same
+# database without copies.
+def copy_pairs(netlist, signature):
+    pairs = []
+    compared = []
+    for name, key, pin in copy_sinks:
+        net = netlist.cells[name].pins.get(pin, ("open", "database", name, pin))
+        source_net = netlist.cells[base_registers[key].name].pins.get(pin)
+        if net == source_net or (signature.get(net) is not None and signature.get(net) == signature.get(source_net)):
+            continue
+        pairs.append((net, new_registers[key].pins[pin]))
+        compared.append((name, key, pin))
+    return pairs, compared
+
+
+def originals(items):
+    return {(original.aliases.get(name, name), pin) for name, pin in items}
+
 
 # check of a finished database
 if args.verify:
@@ -1219,9 +1309,9 @@ class Patch:
         reads = set()
         for signal in used:
             reads |= self.plan(signal)[1]
-        return {"score": (cost / len(fixed), cost, point), "point": point, "loads": loads, "fixed": fixed,
-                "reached": reached, "cells": cells, "form": form, "signals": used, "behind": behind,
-                "reads": reads}
+        return {"score": (cost / len(originals(fixed)), cost, point), "point": point, "loads": loads,
+                "fixed": fixed, "reached": reached, "cells": cells, "form": form, "signals": used,
+                "behind": behind, "reads": reads}
 
     def commit(self, offer, pending):
         point = offer["point"]
@@ -1263,9 +1353,10 @@ class Patch:
             self.connect(self.base.cells[name], pin, output)
         for sink in fixed:
             del pending[sink]
-            self.changed[sink[0] or sink[1]].append(sink[1] if sink[0] else "port")
+            name = self.base.aliases.get(sink[0], sink[0])
+            self.changed[name or sink[1]].append(sink[1] if name else "port")
         self.rectified.append(f"{point} by {description}: {len(offer['loads'])} loads moved, "
-                              f"{len(fixed)} sinks mended")
+                              f"{len(originals(fixed))} sinks mended")
 
     def realize_inverse(self, net, unit):
         value = self.new_value[self.source(net)]
@@ -1385,6 +1476,8 @@ class Patch:
                 pending[(None, pin)] = new.outputs[pin]
             else:
                 pending[(base_registers[key].name, pin)] = new_registers[key].pins[pin]
+                for name in copies.get(key, []):
+                    pending[(name, pin)] = new_registers[key].pins[pin]
         if self.functional:
             self.rectify(pending)
         for (name, pin), new_net in sorted(pending.items(), key=lambda item: (item[0][0] or "", item[0][1])):
@@ -1403,7 +1496,7 @@ class Patch:
                 head = pin
                 if pin in cell.pins:
                     cell, head = self.chain_head(cell, pin)
-                self.changed[name].append(pin)
+                self.changed[base.aliases.get(name, name)].append(pin)
             if head in cell.pins:
                 self.disconnect(cell, head)
             self.connect(cell, head, target)
@@ -1418,7 +1511,9 @@ class Patch:
             else:
                 cell = self.created.get(key) or self.base.cells[base_registers[key].name]
                 pairs.append((cell.pins.get(pin, ("open", "database", cell.name, pin)), new_registers[key].pins[pin]))
-        return pairs
+        signature = signatures.compute(self.base, gate_order(self.base))[0] if copy_sinks else {}
+        copy, compared = copy_pairs(self.base, signature)
+        return pairs + copy, compared
 
 
 # Rounds
@@ -1435,15 +1530,16 @@ for round_number in range(1, args.rounds + 1):
     sys.stdout.flush()
     if args.structural_only:
         break
-    equivalent, example, failed = prove(patch.base, new, patch.sink_pairs(), work)
+    pairs, compared = patch.sink_pairs()
+    equivalent, example, failed = prove(patch.base, new, pairs, work)
     if equivalent:
-        print(f"eco_diff: proved equivalent at {len(sinks)} register, clock gate and macro inputs and output ports")
+        print(f"eco_diff: proved equivalent at {len(pairs)} register, clock gate and macro inputs and output ports")
         break
     names = []
     for index in failed:
-        key, pin = sinks[index]
-        forced.add(key if key is not None else pin)
-        names.append(f"{new_registers[key].name}/{pin}" if key is not None else pin)
+        key, label = sink_label(index, compared)
+        forced.add(key)
+        names.append(label)
     print(f"eco_diff: not equivalent at {' '.join(names) or 'an output'}, counterexample added")
     patterns.add(example)
 else:
@@ -1556,7 +1652,12 @@ for unit, number in sorted(Counter(patch.owner[name] for name in added_gates).it
 for key in added_registers:
     print(f"eco_diff: new register {patch.created[key].name} ({patch.created[key].master})")
 for name, pins in sorted(patch.changed.items()):
-    print(f"eco_diff: changed {name} at {' '.join(sorted(pins))}")
+    print(f"eco_diff: changed {name} at {' '.join(sorted(set(pins)))}")
+for name, source in sorted(edited.aliases.items()):
+    pins = sorted(pin for pin in set(original.cells[name].pins) | set(edited.cells[name].pins)
+                  if original.cells[name].pins.get(pin) != edited.cells[name].pins.get(pin))
+    if pins:
+        print(f"eco_diff: copy {name} follows {source} at {' '.join(pins)}")
 changed_units = sorted({unit_of(name) for name in patch.changed} | {unit_of(new_registers[key].name) for key in added_registers})
 print(f"eco_diff: {len(patch.changed)} registers or ports changed, {len(added_registers)} new, "
       f"in {' '.join(changed_units) or 'no unit'}")

@@ -161,9 +161,12 @@ proc clock_root {net} {
   return [list $net $inverted]
 }
 
-proc clock_leaves {root wanted} {
+proc clock_leaves {roots wanted} {
   set leaves {}
-  set pending [list [list $root 0]]
+  set pending {}
+  foreach root $roots {
+    lappend pending [list $root 0]
+  }
   while {[llength $pending]} {
     lassign [lindex $pending 0] net inverted
     set pending [lrange $pending 1 end]
@@ -187,6 +190,26 @@ proc clock_leaves {root wanted} {
   return $leaves
 }
 
+# A clock gate shares its registers with its copies (X_copy_1 and so on), so a cell behind any of
+# them may take a leaf of all.
+set gate_outputs [dict create]
+foreach inst [$::block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  regsub {_copy_\d+$} [$inst getName] {} gate
+  dict lappend gate_outputs $gate $output
+}
+
+proc clock_roots {net} {
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [list $net]
+  }
+  regsub {_copy_\d+$} [[$driver getInst] getName] {} gate
+  return [dict get $::gate_outputs $gate]
+}
+
 set clocked 0
 foreach inst $new_cells {
   set clock_pin [$inst findITerm CLK]
@@ -195,7 +218,7 @@ foreach inst $new_cells {
   lassign [center $inst] x y
   set best ""
   set best_distance 1e18
-  foreach leaf [clock_leaves $root $wanted] {
+  foreach leaf [clock_leaves [clock_roots $root] $wanted] {
     lassign $leaf net registers
     foreach register $registers {
       if {$register eq $inst || [dict exists $new_names [$register getName]]} continue
