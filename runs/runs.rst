@@ -35,6 +35,7 @@ eco_vt_swap        e594ea5 + eco/    sign-off   +12.5   0     +7.2    n/a       
 eco_vt_apply       e594ea5 + eco/    sign-off   +12.5   0     +7.2    n/a       0      10,278      `eco_revision`_
 release_base       e594ea5           sign-off   +0.3    0     +4.0    n/a       0      10,251      `eco_revision`_
 release_eco        e594ea5 + eco/    sign-off   +12.5   0     +7.2    n/a       0      10,278      `eco_revision`_
+power_1_0          e594ea5           det. rt.   n/m     n/m   n/m     0         0      n/m         `power_breakdown`_
 tree_design_f7     e594ea5           glob. rt.  +10.2   0     +17.9   0         n/a    n/m         `clock_tree_design`_
 tree_design_f10    e594ea5           glob. rt.  +10.6   0     +17.7   0         n/a    n/m         `clock_tree_design`_
 =================  ================  =========  ======  ====  ======  ========  =====  ==========  ================
@@ -48,3 +49,4 @@ tree_design_f10    e594ea5           glob. rt.  +10.6   0     +17.7   0         
 .. _route_repair: route_repair.rst
 .. _eco_revision: eco_revision.rst
 .. _clock_tree_design: clock_tree_design.rst
+.. _power_breakdown: power_breakdown.rst
