@@ -67,6 +67,14 @@ What each step showed:
   late at both corners; fed from the pin over one stage (f7) they were early at SS and late at
   FF. Repeating the feeds with smaller buffers (f10) made them more like the register branches.
 
+Three more runs on f10's tree were taken up to the tree stage's prints. f11 balanced the branches
+by the FF error alone: the spread at FF fell to 11.9 ps, but it rose to 51.9 ps at SS and the hold
+buffers stayed at 6,479 and 517, so it was not taken. f12 chose each macro chain as the shortest
+that meets the bar at both corners, the rule now in the script; its leads came out equal to
+f10's. f13 put a leaf buffer below every gate, also the ones that drive their registers directly,
+so that every gated branch has one stage below its gate: the chains fell from 934 to 837 cells,
+but the target did not move and the leads of five macros left the bar, so it was not taken.
+
 Tree stage of f10, by the lead check (``scripts/check_clock_lead.tcl`` at ``4_cts``)::
 
    stage 4_cts, 11288 clk_core registers
