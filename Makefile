@@ -144,13 +144,12 @@ image:
 		QT_QPA_PLATFORM=offscreen openroad -no_init flow/scripts/layout_image.tcl
 	convert $(RESULTS)/$(IMAGE_STAGE).png -resize 700x -colors 16 $(RESULTS)/$(IMAGE_STAGE)_small.png
 
-# picture of the routed block for the README and the run records, drawn from the final GDS
-PICTURE_GDS ?= $(FINAL_RESULTS)/6_final.gds
+# picture of the routed block for the README and the run records, drawn from the final database
+PICTURE_DB ?= $(FINAL_RESULTS)/6_final.odb
 PICTURE_OUT ?= $(FINAL_RESULTS)/6_final_picture.png
 picture:
-	$(PYTHON_EXE) scripts/layout_picture.py --gds $(PICTURE_GDS) --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-		--out $(PICTURE_OUT) --width 1400
-	convert $(PICTURE_OUT) -resize 700x $(basename $(PICTURE_OUT))_small.png
+	openroad -python -exit -no_init scripts/layout_picture.py --odb $(PICTURE_DB) --out $(basename $(PICTURE_OUT)).mvg
+	convert mvg:$(basename $(PICTURE_OUT)).mvg +dither -colors 64 PNG8:$(PICTURE_OUT)
 
 # Estimated routing demand (RUDY) of the global-route database. Macros and the notch show as
 # full, because their blockages leave no capacity.

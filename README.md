@@ -12,7 +12,12 @@ which carries the two functional changes of the specification's Revisions sectio
 last transit kept for packets that repeat the stream's last RTP timestamp, and a sticky
 source-change flag on the control port) made as an ECO on the base's routed database.
 
-![routed layout of the revision mre_engine_eco: cells and M1 grey, M2 blue, M3 green, M4 brown, macros black, notch at the top right](runs/images/eco_release.png)
+![routed layout of the base mre_engine at release 1.0](runs/images/release_1_0_layout.png)
+
+The picture shows the base at release 1.0 as routed. Placed cells are grey (darker where they are
+dense), and the eleven SRAM macros are dark, each labelled with its table and bank. The core clock
+trunk down to the clock gates and leaf buffers is red, the core clock branches below them are
+orange, and the control clock is blue. The notch is hatched.
 
 ## Release 1.0
 
@@ -41,6 +46,34 @@ content of its inputs), gave the figures below, which are in `runs/signoff.csv`:
 What is open: the revision's `equiv` row above; the base's thin margins; the RTL has been frozen
 at commit e594ea5 since the third pass and the revision's changes are patches in `eco/`.
 
+## Release 1.1, in progress
+
+Release 1.1 lowers the block's power, both revisions, without giving up a target or margin of
+1.0. It is not built yet. From commit 7ade7c6 on, the flow builds a clock tree of its own design
+(specification, section Clocks), which has been taken to global routing on release 1.0's placement
+but not routed, so every signed-off figure in this file is still release 1.0's, and release 1.0 is
+built by `make signoff` in a checkout of its commit 32fc53f.
+
+| Figure | Release 1.0 | Release 1.1 so far |
+|---|---|---|
+| power, `power_mw` (macros at the 1.5 mW estimate) | 28.18 mW | not measured (needs a routed database) |
+| power outside the macros | 8.89 mW | not measured; goal at least 15% lower, 7.56 mW |
+| clock network power | 5.16 mW (58% of that) | not measured |
+| leakage of standard cells | 0.137 mW (1.5% of that) | no threshold-voltage recovery, as it is under 2% |
+| mean `clk_core` insertion at SS, lead check at the tree stage | 479.0 ps | 352.3 ps (aim: 330 ps at sign-off) |
+| setup at global route (flow's own) | -17.1 ps | +10.6 ps |
+| hold buffers added at the tree stage and in `shift` | 5,811 | 7,035 |
+| clock tree drivers, chain cells, gates | 1,910, 777, 277 | 715, 938, 418 |
+
+The 1.0 column is from a rebuild of release 1.0 ([power record](runs/power_breakdown.rst), sign-off
+`power` check on its routed database before the repair stage); the 1.1 column is from the last
+trial of the tree on the same placement ([tree record](runs/clock_tree_design.rst), trial f10,
+4 threads). What is open for 1.1: the full run from a clean checkout and its sign-off, with the
+revision built again on the new base; the power goal; the insertion aim after routing; statistics
+banks 2 and 3, whose macro clock lead came out 2 ps short of the 15 ps bar at FF at the tree
+stage; the hold buffers, which went up; and the stand-alone hand-off constraints, checked so far
+only as described in the integration notes.
+
 ## Targets
 
 Every figure is from the release run (`make signoff` at commit 32fc53f), the sign-off command's
@@ -54,7 +87,7 @@ checks or the project's own checks in it, unless the row names another run.
 | shift mode | 100 MHz, setup and hold at every corner | setup +107.6 ps, hold +4.0 ps at FF | setup +104.6 ps, hold +7.2 ps at FF |
 | control clock | 250 MHz, 120 ps setup uncertainty | met | met |
 | clock-pin slew | at most 60 ps at TT | 48.4 ps | 52.2 ps |
-| port-register skew | within 30 ps or 5% of the mean | 37.3 ps of 47.2 at SS (`clk_core`) | 37.3 ps of 47.2 at SS (`clk_core`) |
+| port-register skew | at every corner, registers on port paths within 5% of the period (47.2 ps) or 30 ps of the mean | 37.3 ps of 47.2 at SS (`clk_core`) | 37.3 ps of 47.2 at SS (`clk_core`) |
 | throughput | at least 530 Mpps | 530.2 Mpps | 530.2 Mpps |
 | latency | at most 14 cycles | 13 cycles | 13 cycles |
 | command acknowledge | at most 16 `clk_ctrl` cycles | 10 cycles | 10 cycles |
@@ -102,7 +135,7 @@ needs, chosen on the final report's extraction and made with no router loaded, s
 changes. `make handoff` writes the views
 of both revisions for chip integration (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode
 and pin order) into `build/handoff/mre_engine` and `build/handoff/mre_engine_eco`. `make picture`
-draws the layout picture from the routed GDS.
+draws the layout picture from the routed database.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS (the base through `make
 repair`), runs the whole `signoff run`
