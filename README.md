@@ -56,9 +56,9 @@ built by `make signoff` in a checkout of its commit 32fc53f.
 
 | Figure | Release 1.0 | Release 1.1 so far |
 |---|---|---|
-| power, `power_mw` (macros at the 1.5 mW estimate) | 28.18 mW | not measured (needs a routed database) |
-| power outside the macros | 8.89 mW | not measured; goal at least 15% lower, 7.56 mW |
-| clock network power | 5.16 mW (58% of that) | not measured |
+| power, `power_mw` (macros at the 1.5 mW estimate) | 28.19 mW | not measured (needs a routed database) |
+| power outside the macros | 8.91 mW | not measured; goal at least 15% lower, 7.57 mW |
+| clock network power | 5.17 mW (58% of that) | not measured |
 | leakage of standard cells | 0.137 mW (1.5% of that) | no threshold-voltage recovery, as it is under 2% |
 | mean `clk_core` insertion at SS, lead check at the tree stage | 479.0 ps | 352.3 ps (aim: 330 ps at sign-off) |
 | setup at global route (flow's own) | -17.1 ps | +10.6 ps |
@@ -66,7 +66,8 @@ built by `make signoff` in a checkout of its commit 32fc53f.
 | clock tree drivers, chain cells, gates | 1,910, 777, 277 | 715, 938, 418 |
 
 The 1.0 column is from a rebuild of release 1.0 ([power record](runs/power_breakdown.rst), sign-off
-`power` check on its routed database before the repair stage); the 1.1 column is from the last
+`power` check on its repaired database, which gave the release run's `power_mw`; the insertion,
+setup and cell counts are the tree stage's and the flow's figures of that rebuild); the 1.1 column is from the last
 trial of the tree on the same placement ([tree record](runs/clock_tree_design.rst), trial f10,
 4 threads). What is open for 1.1: the full run from a clean checkout and its sign-off, with the
 revision built again on the new base; the power goal; the insertion aim after routing; statistics
