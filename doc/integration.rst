@@ -52,8 +52,9 @@ GDS        ``mre_engine.gds``            copy of ``6_final.gds``
 netlist    ``mre_engine.v``              copy of ``6_final.v``, which ORFS writes from the routed
                                          database
 SPEF       ``mre_engine.spef``           copy of ``6_final.spef``
-SDC        ``mre_engine_func.sdc``,      copies of the files in ``flow/constraints/``
-           ``mre_engine_shift.sdc``
+SDC        ``mre_engine_func.sdc``,      the files in ``flow/constraints/`` with the reference
+           ``mre_engine_shift.sdc``      pins of ``6_final.odb`` written out, one session for
+                                         each mode (``flow/scripts/handoff_sdc.tcl``)
 pin order  ``mre_engine_pin_order.cfg``  copy of ``flow/pin_order.cfg``, the pin order that the
                                          floorplan placed
 LEF        ``mre_engine.lef``            ``write_abstract_lef -bloat_occupied_layers`` on
@@ -80,13 +81,6 @@ Each occupied layer, from the threshold-voltage layers to Pad, carries one obstr
 whole rectangle, and the notch is therefore obstructed on every layer. The chip floorplan must
 make room for the descriptor memory in the notch by its own means.
 
-Both SDC files source ``/opt/signoff/sdc.tcl``, the sign-off tool's documented SDC helper, which
-counts the port delays from the mean clock arrival at the block's registers. A tool that reads
-them must have that file at that path and the routed block loaded with its parasitics, and should
-set ``::clock_tree_built`` to 1 first, so that the helper measures propagated clocks. The
-environment variable ``MRE_SCAN_FREE`` must be unset, because with it ``func`` leaves the two test
-inputs free, as the implementation flow needs.
-
 ``make handoff`` at the release commit 32fc53f, on the databases of the release run, took about
 5 minutes for both revisions (3 threads a session) and gave the following views. The counts are
 the same for both revisions; the GDS sizes differ.
@@ -102,6 +96,78 @@ LEF obstructions                         14, each over the whole rectangle
 Liberty arcs, each corner                1,870 (627 clock to output, 629 setup,
                                          610 hold, 4 clock-tree paths)
 =======================================  ========================================
+
+Constraints
+-----------
+
+The two SDC files, ``mre_engine_func.sdc`` and ``mre_engine_shift.sdc``, stand alone. They hold the
+clocks, uncertainties, port delays, driving cells, loads, case analysis, derates and every
+exception of the files in ``flow/constraints/`` with its comment, and they name no path on the
+build machine and no environment variable. Each begins with a comment line that says it is
+generated and by which script. The clocks are propagated, and ``set_propagated_clock [all_clocks]``
+follows their definitions. In ``func`` the case analysis holds ``scan_en`` and ``test_mode`` at 0,
+as in sign-off.
+
+Each port delay counts from the clock pin of one register of its clock, named in the file with
+``-clock CLOCK -reference_pin [get_pins ...]``. That pin is the register clock pin whose arrival is
+nearest the mean arrival of the clock at SS, TT and FF together, so the budgets hold at every
+corner. A single delay number per port could not, because the mean insertion delay of ``clk_core``
+differs by about 180 ps between SS and FF (see Results). The pin is taken from each revision's own
+routed database, and the two revisions can name different pins.
+
+======  ====================================================  ==============================================
+Mode    Ports                                                 Timed against
+======  ====================================================  ==============================================
+func    ``hdr_in_*`` and ``hdr_out_*``, both directions       ``clk_core`` at the register clock pin nearest
+                                                              the mean arrival of ``clk_core``
+func    ``ctrl_req``, ``ctrl_write``, ``ctrl_addr``,          ``clk_ctrl`` at the register clock pin nearest
+        ``ctrl_wdata``, ``ctrl_ack``, ``ctrl_rdata``          the mean arrival of ``clk_ctrl``
+func    ``scan_in``, ``scan_out``, ``rst_core_n``,            no clock, 943 ps maximum delay without clock
+        ``rst_ctrl_n``                                        latency, and no hold check
+shift   ``scan_in``, ``scan_out`` and the header and          ``clk_test`` at the register clock pin nearest
+        control ports                                         the mean arrival of ``clk_test``
+shift   ``rst_core_n``, ``rst_ctrl_n``                        no clock, 943 ps maximum delay without clock
+                                                              latency, and no hold check
+======  ====================================================  ==============================================
+
+The files are written by ``flow/scripts/handoff_sdc.tcl`` in an OpenROAD session that loads
+``6_final.odb``, the kit's Liberty at SS, TT and FF and ``6_final.spef`` at each of them. The
+session sources the flow's SDC as sign-off does, with the clock tree taken as built and
+``MRE_SCAN_FREE`` unset, and the sign-off tool's SDC helper (``at_mean_arrival``) picks each
+reference pin. The hand-off text is then the flow's own text, with the helper's ``source`` line
+removed, each reference written out as its pin and the functional branch kept without its
+condition. The session log (``logs/handoff_sdc_MODE.log``) gives the arrival of each reference pin
+and the mean arrival of its clock at each corner. Sign-off loads one corner in each session, and
+its helper then takes the register nearest the mean at that corner alone, so the log also names
+that register and its distance from the mean.
+
+``make check-handoff-sdc`` reads every hand-off SDC of both revisions in a plain OpenSTA session
+(``sta``) with the revision's hand-off netlist and SPEF and the kit's NLDM Liberty in the flow's
+flavours (LVT and SLVT) with the two SRAM views, which are typical only. Each mode and corner
+(SS, TT and FF) has a session of its own, with the clocks propagated. A session fails if a file is
+missing, if the SDC sources a file, reads the environment or names a path on the machine, if
+reading it gives an error or a warning (such as a name that matches nothing), or if
+``check_setup`` reports an unconstrained endpoint, an unclocked register, a generated clock
+problem, multiple clocks or a loop. Each session prints the worst setup and hold slack. The check
+reads the hand-off folder as it is and builds nothing. ``make check-handoff-sdc-bad`` shows that
+the flow's own files fail, and that a copy of the functional file fails with a reference pin that
+the netlist lacks and with the header outputs' or inputs' delays removed.
+
+Two properties of the kit and of OpenSTA affect any session that reads these files.
+
+* The kit's clock gates condition their falling ``CLK`` to ``GCLK`` arc on
+  ``(ENA) + (!ENA * SE)``. In ``shift``, where ``scan_en`` holds ``SE`` at 1, the condition is always
+  true, so OpenSTA disables the gate's default arc, no rising edge passes any clock gate and every
+  gated register is unclocked. The check and the generator therefore read the kit's sequential
+  libraries from copies without that condition (``flow/scripts/clock_gate_liberty.tcl``), and chip
+  integration must mend its own copies in the same way to time ``shift``.
+* ``check_setup`` lists some scan flip-flop inputs that ``scan_en`` deselects in the mode. In
+  ``func`` these are the ``SI`` pins at the head of the chains, which see only ``scan_in`` with its
+  maximum delay and no clock. In ``shift`` they are the ``D`` pins that take SRAM read data directly,
+  because OpenSTA holds the output of each SRAM clock gate at 0 while ``ENA`` is 0, although ``SE``
+  at 1 opens the gate. The check accepts a listed endpoint only where it is the ``D`` or ``SI`` pin
+  of a scan flip-flop whose ``SE`` the case analysis holds at the value that deselects it, prints it
+  with that note, and fails on any other.
 
 Revisions
 ---------
