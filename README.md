@@ -72,8 +72,7 @@ trial of the tree on the same placement ([tree record](runs/clock_tree_design.rs
 4 threads). What is open for 1.1: the full run from a clean checkout and its sign-off, with the
 revision built again on the new base; the power goal; the insertion aim after routing; statistics
 banks 2 and 3, whose macro clock lead came out 2 ps short of the 15 ps bar at FF at the tree
-stage; the hold buffers, which went up; and the stand-alone hand-off constraints, checked so far
-only as described in the integration notes.
+stage; the hold buffers, which went up; and the hand-off check, which is not yet part of `make signoff`.
 
 ## Targets
 
@@ -135,7 +134,7 @@ the clock tree alone, and then swaps the threshold voltage of the cells that the
 needs, chosen on the final report's extraction and made with no router loaded, so that no wire
 changes. `make handoff` writes the views
 of both revisions for chip integration (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode
-and pin order) into `build/handoff/mre_engine` and `build/handoff/mre_engine_eco`. `make picture`
+and pin order) into `build/handoff/mre_engine` and `build/handoff/mre_engine_eco`. Its SDC files stand alone, each port timed against a named register clock pin, and `make check-handoff-sdc` reads them into plain OpenSTA sessions at SS, TT and FF; on a rebuild of release 1.0 it gave the sign-off slacks. `make picture`
 draws the layout picture from the routed database.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS (the base through `make
