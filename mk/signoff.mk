@@ -12,6 +12,8 @@ SIGNOFF_CHECKS = check-scan-shift check-scan-shift-bad check-reset-x-netlist che
 ECO_SIGNOFF_CHECKS = check-eco-counts check-eco-counts-bad check-eco-copy check-eco-copy-bad check-eco-scan-shift \
 	check-reset-x-netlist check-vt check-utilization check-clock-lead check-register-equiv check-register-equiv-bad \
 	check-vt-swap-bad
+# the stand-alone SDC files of both revisions' hand-off views (mk/handoff.mk)
+HANDOFF_SIGNOFF_CHECKS = check-handoff-sdc check-handoff-sdc-bad
 ECO_CHECK_VARS = FINAL_RESULTS=$(ECO_RESULTS) CHECK_WORK=$(CHECK_WORK)/eco ECO_SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
 	RESET_X_NETLIST=$(ECO_RESULTS)/6_final.v VT_DESIGN=$(ECO_RESULTS)/6_final.v
 
@@ -26,6 +28,7 @@ signoff:
 	$(MAKE) repair
 	$(MAKE) eco-route
 	$(MAKE) eco-sources
+	$(MAKE) handoff
 	@mkdir -p $(CHECK_WORK)/eco
 	@summary=$(CHECK_WORK)/signoff_summary.txt; : > $$summary; \
 	for revision in mre_engine mre_engine_eco; do \
@@ -40,6 +43,10 @@ signoff:
 	for check in $(ECO_SIGNOFF_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS); \
 		then echo "PASS mre_engine_eco $$check" >> $$summary; else echo "FAIL mre_engine_eco $$check" >> $$summary; fi; \
+	done; \
+	for check in $(HANDOFF_SIGNOFF_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check; \
+		then echo "PASS handoff $$check" >> $$summary; else echo "FAIL handoff $$check" >> $$summary; fi; \
 	done; \
 	echo "== signoff summary"; cat $$summary; \
 	! grep -q "^FAIL" $$summary
