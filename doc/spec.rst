@@ -559,10 +559,19 @@ macro taps             The macro gates hang on a separate ``BUFx24`` at the cloc
 
 Each gated branch and each ungated leaf is a branch, and the branches are balanced after the tree
 is built. Every pair of branches whose mean arrivals differ costs hold buffers on the paths between
-them, scan paths included. The script therefore delays the short branches by chains of
-``BUFx2_ASAP7_75t_L`` cells until each branch's mean arrival meets the latest branch's at both
-corners, first ahead of a whole tap where every branch below it is short, then ahead of each gate or
-leaf buffer. A chain stage is about 17 ps at the slow corner and 10 ps at the fast one. The control
+them, scan paths included. The script therefore delays the short branches by chains of delay
+cells until each branch's mean arrival meets the latest branch's at both corners. A chain ahead of
+a clock gate toggles in every cycle, while one behind it toggles only in the cycles that the gate
+lets through: on the workload, the gated clocks of release 1.0 toggled in 1.6% of the cycles on
+average (the sign-off ``power`` check's activity). So a gated branch is delayed behind its gate,
+by ``BUFx4f_ASAP7_75t_L`` cells between the gate's output and its loads, which drive up to 24
+register clock pins as the gate did. An ungated leaf is delayed ahead of its leaf buffer by
+``BUFx2_ASAP7_75t_L`` cells, and a whole tap is delayed ahead of it only where every branch below it
+is short and it carries two ungated leaves or more. A chain stage is about 16 ps at the slow corner
+and 9 ps at the fast one. Since the gate's clock then arrives ahead of its registers' by the
+chain, the gate's enable is timed against that earlier clock: a gate whose enable is short of
+the setup margin plus 10 ps after the tree is built takes as many stages of its chain ahead of it
+as cover the shortfall. The control
 tree is held to the same target as the core tree, because both carry the tester's clock in
 ``shift`` mode.
 

@@ -32,16 +32,24 @@ def flavour(cell):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("run", help="the sign-off output folder of one design, holding report.json and power/")
+    parser.add_argument("run", nargs="?", help="the sign-off output folder of one design, holding report.json and power/")
+    parser.add_argument("--estimate", help="an instance table of scripts/power_estimate.tcl in place of a sign-off run; "
+                        "its macros are taken at their Liberty power alone")
     args = parser.parse_args()
-    run = Path(args.run)
-    table = run / "power" / "instances.tsv"
-    report = run / "report.json"
+    if (args.run is None) == (args.estimate is None):
+        sys.exit("FAIL power_breakdown: give either a sign-off run folder or --estimate TABLE")
+    if args.estimate:
+        table = Path(args.estimate)
+        report = None
+    else:
+        run = Path(args.run)
+        table = run / "power" / "instances.tsv"
+        report = run / "report.json"
     for path in (table, report):
-        if not path.is_file():
+        if path is not None and not path.is_file():
             sys.exit(f"FAIL power_breakdown: missing {path}")
-    figures = json.loads(report.read_text()).get("figures", {})
-    if "power_mw" not in figures:
+    figures = json.loads(report.read_text()).get("figures", {}) if report else None
+    if figures is not None and "power_mw" not in figures:
         sys.exit(f"FAIL power_breakdown: no power_mw in {report}")
 
     lines = table.read_text().splitlines()
@@ -66,6 +74,8 @@ def main():
         leakage[flavour(cell)][1] += 1
         total += whole
 
+    if figures is None:
+        figures = {"power_mw": total, "macro_power_mw": power["SRAM macros (estimate)"][2]}
     # power_mw adds the configured estimate for each macro to the instances' own power
     outside = figures["power_mw"] - figures["macro_power_mw"]
     cells = total - power["SRAM macros (estimate)"][2]
@@ -88,7 +98,7 @@ def main():
     leak_cells = sum(value[0] for key, value in leakage.items() if key != "macro")
     print(f"leakage of standard cells {leak_cells:.4f} mW, {100 * leak_cells / outside:.2f}% of the power outside the macros")
     print()
-    for key in sorted(figures):
+    for key in sorted(figures) if report else []:
         if key.endswith("power_mw"):
             print(f"report {key} {figures[key]}")
 

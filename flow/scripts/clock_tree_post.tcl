@@ -7,6 +7,8 @@ estimate_parasitics -placement
 set ::block [ord::get_db_block]
 set ::dbu [$::block getDbUnitsPerMicron]
 set ::delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+# Cells of a chain behind a clock gate drive the gate's own loads, up to 24 register clock pins
+set ::gated_delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set ::delay_count 0
 
 # clock arrival at a pin, {slow ps fast ps}
@@ -147,6 +149,118 @@ proc undelay_pin {iterm count} {
     odb::dbNet_destroy $net
     $iterm connect $input
   }
+}
+
+# Behind a clock gate, a chain toggles only in the cycles that the gate lets through, about 2% of
+# them on the workload (signoff's activity of release 1.0), while ahead of it a chain toggles in
+# every cycle. A gated branch is therefore delayed between the gate's output and its loads. Each
+# added cell goes next to the gate, so the chain is shortened from the gate's end.
+proc delay_after {gate count} {
+  lassign [$gate getLocation] x y
+  set output_pin [$gate findITerm GCLK]
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$output_pin getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    set name "clock_delay_[incr ::delay_count]"
+    set buffer [odb::dbInst_create $::block $::gated_delay_master $name]
+    set output [odb::dbNet_create $::block "${name}_net"]
+    $output setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+  }
+}
+
+# the chain cell that the gate drives alone, or ""
+proc after_gate {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} { return "" }
+  set inst [[lindex $loads 0] getInst]
+  if {![string match clock_delay_* [$inst getName]]} { return "" }
+  return $inst
+}
+
+proc undelay_after {gate count} {
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [after_gate $gate]
+    if {$buffer eq ""} break
+    set net [[$gate findITerm GCLK] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    foreach iterm $loads {
+      $iterm connect $net
+    }
+  }
+}
+
+proc chain_after {gate} {
+  set length 0
+  set net [[$gate findITerm GCLK] getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match clock_delay_* [$inst getName]]} break
+    incr length
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $length
+}
+
+# moves a branch by whole stages: behind its gate, or ahead of its free pins
+proc delay_branch {branch steps} {
+  if {![string match free:* $branch]} {
+    set head [$::block findInst $branch]
+    if {[is_clock_gate $head]} {
+      if {$steps > 0} {
+        delay_after $head $steps
+      } else {
+        undelay_after $head [expr {-$steps}]
+      }
+      return
+    }
+  }
+  foreach iterm [branch_pins $branch] {
+    if {$steps > 0} {
+      delay_pin $iterm $steps
+    } else {
+      undelay_pin $iterm [expr {-$steps}]
+    }
+  }
+}
+
+proc branch_chain {branch} {
+  if {![string match free:* $branch]} {
+    set head [$::block findInst $branch]
+    if {[is_clock_gate $head]} {
+      return [chain_after $head]
+    }
+  }
+  set length 0
+  foreach iterm [branch_pins $branch] {
+    incr length [chain_length $iterm]
+  }
+  return $length
 }
 
 proc chain_length {iterm} {
@@ -315,13 +429,7 @@ proc balance_branches {passes dead_band} {
       if {abs($error) <= $dead_band} continue
       set steps [expr {$error > 0 ? int(ceil($error - 0.5)) : -int(ceil(-$error - 0.5))}]
       if {$steps == 0} continue
-      foreach iterm [branch_pins $branch] {
-        if {$steps > 0} {
-          delay_pin $iterm $steps
-        } else {
-          undelay_pin $iterm [expr {-$steps}]
-        }
-      }
+      delay_branch $branch $steps
       lappend moved [list $branch $steps]
     }
     estimate_parasitics -placement
@@ -351,7 +459,9 @@ proc balance_branches {passes dead_band} {
 }
 
 # Whole taps first: a tap whose every branch is short of the target by a stage or more is delayed
-# ahead of the tap, which takes one chain in place of one for each branch below it.
+# ahead of the tap, which takes one chain in place of one for each branch below it. A chain ahead
+# of a tap toggles in every cycle, as do the chains of the ungated leaves, while those behind the
+# gates mostly rest, so a tap is delayed ahead only where it carries two ungated leaves or more.
 proc tap_branches {net} {
   set heads {}
   foreach iterm [$net getITerms] {
@@ -371,7 +481,9 @@ set tap_chains 0
 foreach tap [$::block getInsts] {
   if {![string match clock_tap_* [$tap getName]]} continue
   set steps 1000
-  foreach branch [tap_branches [[$tap findITerm Y] getNet]] {
+  set branches [tap_branches [[$tap findITerm Y] getNet]]
+  if {[llength [lsearch -all $branches clock_leaf_*]] < 2} continue
+  foreach branch $branches {
     if {![dict exists $means $branch]} continue
     lassign [dict get $means $branch] slow fast
     set steps [expr {min($steps, int(floor(min(($::target_slow - $slow) / $::stage_slow, ($::target_fast - $fast) / $::stage_fast))))}]
@@ -469,9 +581,7 @@ balance_branches 1 0.67
 set means [branch_means]
 set chained 0
 dict for {branch mean} $means {
-  foreach iterm [branch_pins $branch] {
-    incr chained [chain_length $iterm]
-  }
+  incr chained [branch_chain $branch]
   puts [format "clock: branch %-64s %5d registers, slow %6.1f fast %6.1f ps" $branch [lindex $mean 2] [lindex $mean 0] [lindex $mean 1]]
 }
 puts "clock: $chained delay cells in the branch chains"
@@ -652,6 +762,36 @@ proc useful_skew {passes margin_ps limit} {
   puts "clock: useful skew, $total registers delayed"
 }
 useful_skew 3 $::env(SETUP_SLACK_MARGIN) 150
+
+# Gate enables
+# A chain behind a gate brings the gate's clock ahead of its registers' by the chain's delay, and
+# the gate's enable is timed against that earlier clock. In the first trial with chains behind the
+# gates, the 16 gates of the egress output register (one enable from the output handshake) missed
+# setup by up to 14.6 ps at the tree stage. A gate whose enable is short of the setup margin plus
+# 10 ps takes as many stages of its chain ahead of it as cover the shortfall: the registers keep
+# their arrival, and the gate's clock comes later by the stages moved.
+proc gate_enables {margin_ps} {
+  set moved_gates 0
+  set moved_stages 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1                       -slack_max $margin_ps] {
+    set pin [[$path_end vertex] pin]
+    if {[get_property $pin lib_pin_name] ne "ENA"} continue
+    set gate [sta::sta_to_db_inst [$pin instance]]
+    if {![is_clock_gate $gate]} continue
+    set slack [sta::time_sta_ui [$path_end slack]]
+    set steps [expr {min([chain_after $gate], int(ceil(($margin_ps - $slack) / $::stage_slow)))}]
+    if {$steps <= 0} continue
+    undelay_after $gate $steps
+    delay_pin [$gate findITerm CLK] $steps
+    incr moved_gates
+    incr moved_stages $steps
+    puts [format "clock: gate %s enable slack %.1f ps, %d stages moved ahead of it" [$gate getName] $slack $steps]
+  }
+  estimate_parasitics -placement
+  puts [format "clock: %d gates took %d stages ahead for their enables, worst setup %s" \
+    $moved_gates $moved_stages [sta::format_time [sta::worst_slack_cmd max] 1]]
+}
+gate_enables [expr {$::env(SETUP_SLACK_MARGIN) + 10.0}]
 
 # setup and hold repair at both corners
 repair_timing_helper
