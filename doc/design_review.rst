@@ -8,7 +8,8 @@ design from the start. Rows R16 onward were found while the specification was wr
 are named as in the testbench. Layout items are covered by the placement run or the sign-off run.
 Rows C1 to C9 came from a review of the designed core clock tree (specification, section Clocks),
 made with only the requirements and the changed specification, before the tree went into a full
-run.
+run. Rows C10 to C18 came from a second review of that section made the same way, once the
+balancing chains had been moved behind the gates.
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +268,79 @@ run.
      - low
      - The clock group's power is measured on the workload before and after the change.
      - the power breakdown run record
+   * - C10
+     - One chain length cannot balance a branch at both corners. A branch 96 ps short at SS, half
+       of it wire, is 75 ps short at FF, and six stages (16 ps and 9 ps) leave it 21 ps early at
+       FF, which comes off hold on every path it launches, scan paths included. Gated branches
+       now take ``BUFx4f`` stages and ungated leaves ``BUFx2``, with one stage figure for both.
+     - high
+     - No change to the rule, which moves each branch by the mean of its shortfalls in stages at
+       both corners and measures the stage delay again after each pass. The spread of the branch
+       means after balancing is printed at both corners, and hold is repaired at FF and SS.
+     - the tree stage's balancing lines and hold at FF in ``func`` and ``shift`` in the sign-off
+       run, with the hold-buffer count in the run record
+   * - C11
+     - A chain behind each sibling gate is clock path that the siblings no longer share. With five
+       stages behind each of two gates, 5% OCV costs 8 ps of setup at SS and 4.5 ps of hold at FF
+       on the paths between them, against a setup margin of a few picoseconds.
+     - high
+     - Not changed in this revision. A tap still takes a shared chain ahead where it carries two
+       ungated leaves or more. The cost shows in setup at global route against the tree with
+       shared tap chains, and is listed as a weakness where it is not recovered.
+     - setup and hold at global route and in the sign-off run, against trial f10 of the tree
+       trials
+   * - C12
+     - The power case rests on the average activity of the gated clocks (1.6%). A gate enabled in
+       half the cycles with five ``BUFx4f`` stages behind it costs more than one shared chain
+       ahead of its tap.
+     - medium
+     - The estimate that judged the change uses each pin's own activity from the workload run, not
+       the average, and the sign-off ``power`` check measures the result.
+     - ``scripts/power_estimate.tcl`` at the tree stage, and the sign-off ``power`` check with
+       ``scripts/power_breakdown.py`` in the run record
+   * - C13
+     - The enable rule is judged once, after the tree is built and before routing, with a guard of
+       10 ps, while routing moved setup by about that much in earlier runs. Its inputs are not
+       defined (setup margin, copies, test enable).
+     - medium
+     - The specification now defines the rule on each gate's and each copy's ``ENA`` pin against
+       the flow's 10 ps setup margin plus 10 ps. The rule runs before the tree stage's repair,
+       where the enable nets are not yet buffered, so it moves more stages than the repaired
+       slacks would need, which costs power and not timing. Enable hold gains the chain's delay.
+     - the gating checks of setup in ``func`` at SS in the sign-off run
+   * - C14
+     - The text did not say where a chain goes when a gate drives cluster buffers, nor whether the
+       macro gates follow the new rule, in which case a ``BUFx4f`` would drive a 25 fF macro pin.
+     - medium
+     - The specification now puts the chain between the gate and its cluster buffers and keeps the
+       macro gates' chains ahead of the gate.
+     - clock-pin slew at TT (60 ps) in the sign-off ``clocks`` check, and slew and capacitance in
+       its ``electrical`` check
+   * - C15
+     - A gated branch built to 24 clock pins has no room for a revision's new flip-flop, and an
+       added load slows the last chain cell and moves the branch.
+     - medium
+     - No change. A revision's flip-flop joins the leaf whose nearest register is nearest, through
+       the chain cells, and the revision is signed off on its own database with the same bars.
+     - the revision's sign-off run (slack, ``clocks``, ``electrical``, ``frozen``) and
+       ``make check-eco-counts``
+   * - C16
+     - With ``scan_en`` left free in the flow, each gate's test-enable pin is timed in ``func``
+       against the earlier gate clock, which could move chain stages for no functional reason.
+     - low
+     - The enable rule reads the ``ENA`` pin alone. Sign-off holds ``scan_en`` low in ``func``.
+     - the tree stage's list of gates that took stages ahead
+   * - C17
+     - The macro budget took a 30 ps lead, while the bar allows 15 to 45 ps. At 15 ps the macro
+       inputs need 35 ps of hold plus uncertainty, not about 20 ps.
+     - low
+     - The specification now gives the setup room at the largest lead (818 ps) and the hold need at
+       the smallest.
+     - hold at FF on the macro inputs in the sign-off run, and ``make check-clock-lead``
+   * - C18
+     - The order of balancing, the enable rule and repair, and the rounding of stage counts were
+       left to the flow.
+     - low
+     - The specification now gives the order (balancing, macro chains, scan order, constraints,
+       enable rule, repair) and the rounding.
+     - the tree stage's log in the run record

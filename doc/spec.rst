@@ -567,13 +567,21 @@ average (the sign-off ``power`` check's activity). So a gated branch is delayed 
 by ``BUFx4f_ASAP7_75t_L`` cells between the gate's output and its loads, which drive up to 24
 register clock pins as the gate did. An ungated leaf is delayed ahead of its leaf buffer by
 ``BUFx2_ASAP7_75t_L`` cells, and a whole tap is delayed ahead of it only where every branch below it
-is short and it carries two ungated leaves or more. A chain stage is about 16 ps at the slow corner
-and 9 ps at the fast one. Since the gate's clock then arrives ahead of its registers' by the
-chain, the gate's enable is timed against that earlier clock: a gate whose enable is short of
-the setup margin plus 10 ps after the tree is built takes as many stages of its chain ahead of it
-as cover the shortfall. The control
-tree is held to the same target as the core tree, because both carry the tester's clock in
-``shift`` mode.
+is short and it carries two ungated leaves or more. Where a gate drives cluster buffers, its chain
+lies between the gate and those buffers. The macro gates keep their chains ahead of the gate, so
+that no chain cell drives a macro clock pin. A chain stage is about 16 ps at the slow corner and
+9 ps at the fast one. Each branch is moved by the nearest whole number of stages to the mean of
+its shortfalls at both corners, and after the first pass only when it is off by more than two
+thirds of a stage.
+
+Since a gate's clock then arrives ahead of its registers' by the chain, the gate's functional
+enable (``ENA``) is timed against that earlier clock. After balancing, the macro chains and the
+scan order, the constraints are read, and a gate whose ``ENA`` is short of the flow's setup margin
+(10 ps) plus 10 ps takes as many stages of its chain ahead of it as cover the shortfall. The tree
+stage's setup and hold repair follows.
+
+The control tree is held to the same target as the core tree, because both carry the tester's
+clock in ``shift`` mode.
 
 The core tree aims at a mean register insertion delay of at most 330 ps at SS, with the macro
 leads below, clock-pin slew of at most 60 ps at TT, and the registers on port paths within 5% of
@@ -584,9 +592,10 @@ every corner.
 The macros' views are typical only, so their 50 ps hold requirement applies at the fast corner too.
 Each macro clock pin is therefore made to arrive 15 to 45 ps ahead of the registers that drive the
 macro inputs, at both corners. The macro input paths can spare it, since a register to a macro pin
-needs little of 943 - 30 - 50 - 30 = 833 ps, and the hold needed at the macro inputs drops to about
-20 ps plus uncertainty. The macro feeds come from the pin on their own, so that they are early
-whatever depth the register tree has, and each macro gate takes the shortest chain that brings
+needs little of 943 - 30 - 50 - 45 = 818 ps even at the largest lead, and the hold needed at the
+macro inputs drops to 35 ps plus uncertainty at the smallest lead. The macro feeds come from the
+pin on their own, so that they are early whatever depth the register tree has, and each macro
+gate takes the shortest chain that brings
 its lead within the 15 to 45 ps bar at both corners, since each picosecond of lead at the fast
 corner spares hold buffers at the macro inputs. Where no chain does, it takes the one with the
 larger margin at the worse corner. A long wire is nearly as slow at the fast corner

@@ -88,7 +88,8 @@ def main():
         share = f"{100 * whole / outside:5.1f}%" if not label.startswith("SRAM") else ""
         print(f"{label:40s} {count:7d} {dynamic:11.3f} {leak:11.4f} {whole:9.3f} {share:>6s}")
     print(f"{'all instances':40s} {sum(entry[3] for entry in power.values()):7d} {'':11s} {'':11s} {total:9.3f}")
-    print(f"{'power_mw (macro estimate added)':40s} {'':7s} {'':11s} {'':11s} {figures['power_mw']:9.3f}")
+    if report:
+        print(f"{'power_mw (macro estimate added)':40s} {'':7s} {'':11s} {'':11s} {figures['power_mw']:9.3f}")
     print(f"{'outside the macros':40s} {'':7s} {'':11s} {'':11s} {outside:9.3f}")
     print()
     for name in ("LVT", "SLVT", "RVT", "other", "macro"):
