@@ -549,8 +549,64 @@ foreach net [$block getNets] {
 }
 puts "repair: double-spacing rule taken off $ndr_nets tree nets"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_2_repair_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_repair.log \
-  -drc_report_iter_step 1 -verbose 1
+# The router can stop with DRT-1231 on a pin that no change touched: the first run of release 1.1
+# stopped 8 minutes in on the SE pin of an untouched header-store flop. The wires of that cell's
+# nets and of its neighbours' are then taken off and the route is run again, at most three times.
+# The pins are read from this session's log, which the flow writes as the session runs.
+proc access_failures {} {
+  set logs [glob -nocomplain $::env(LOG_DIR)/*.log]
+  if {![llength $logs]} {
+    return {}
+  }
+  set newest [lindex [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} $logs] end]
+  set file [open $newest]
+  set text [read $file]
+  close $file
+  set pins {}
+  foreach {line pin_name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins $pin_name
+  }
+  return [lsort -unique $pins]
+}
+proc unroute_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+set access_retries 0
+set unrouted_pins [dict create]
+while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_2_repair_drc.rpt \
+                 -output_maze $::env(RESULTS_DIR)/maze_repair.log -drc_report_iter_step 1 -verbose 1} message]} {
+  if {![string match *DRT-1231* $message] || [incr access_retries] > 3} {
+    error $message
+  }
+  set found 0
+  foreach pin_name [access_failures] {
+    if {[dict exists $unrouted_pins $pin_name]} continue
+    dict set unrouted_pins $pin_name 1
+    set inst [$block findInst [file dirname $pin_name]]
+    if {$inst eq "NULL"} {
+      error "repair: DRT-1231 names $pin_name, which is not in the database"
+    }
+    incr found
+    set box [$inst getBBox]
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry x_min x_max neighbour
+      if {$x_max < [$box xMin] - $gap || $x_min > [$box xMax] + $gap} continue
+      unroute_cell $neighbour
+    }
+    puts "repair: DRT-1231 on $pin_name, wires of its cell and its neighbours taken off"
+  }
+  if {!$found} {
+    error "repair: DRT-1231 without a new pin in the log: $message"
+  }
+  puts "repair: detailed route again, retry $access_retries"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
