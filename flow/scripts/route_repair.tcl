@@ -549,10 +549,22 @@ foreach net [$block getNets] {
 }
 puts "repair: double-spacing rule taken off $ndr_nets tree nets"
 
-# The router can stop with DRT-1231 on a pin that no change touched: the first run of release 1.1
-# stopped 8 minutes in on the SE pin of an untouched header-store flop. The wires of that cell's
-# nets and of its neighbours' are then taken off and the route is run again, at most three times.
-# The pins are read from this session's log, which the flow writes as the session runs.
+# The router can stop with DRT-1231 on a pin whose old wire it keeps: the first run of release 1.1
+# stopped 8 minutes in on the SE pin of a header-store flop, and after that cell's and its
+# neighbours' wires were taken off, 36 minutes in on the SI pin of another. Every signal wire is
+# therefore taken off, and the router takes every net from its guide. Should it still stop so,
+# the wires of the named cell and its neighbours are taken off and the route is run again, at
+# most three times; the pins are read from this session's log, which the flow writes as it runs.
+set unrouted_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted_nets
+  }
+}
+puts "repair: wires of $unrouted_nets nets taken off, every net routed from its guide"
 proc access_failures {} {
   set logs [glob -nocomplain $::env(LOG_DIR)/*.log]
   if {![llength $logs]} {
