@@ -7,6 +7,8 @@ standard-cell area without fill, taps and macros (n/m: not measured). Rows up to
 give the flow's own slacks; the first pass gives sign-off's, whose worst hold in ``shift`` was
 -49.5 ps in the first pass and -8.5 ps in the second. For the repair stage's detailed routes,
 which were stopped, DRC gives the router's violations after the last iteration. ``11 op`` counts open nets that sign-off found.
+The row ``release_1_1_base`` gives the flow's final report for setup and the repair stage's own
+``shift`` hold after its route.
 
 =================  ================  =========  ======  ====  ======  ========  =====  ==========  ================
 Run                RTL commit        Stage      WNS     TNS   Hold    Overflow  DRC    Area (um2)  Record
@@ -38,6 +40,9 @@ release_eco        e594ea5 + eco/    sign-off   +12.5   0     +7.2    n/a       
 power_1_0          e594ea5           det. rt.   n/m     n/m   n/m     0         0      n/m         `power_breakdown`_
 tree_design_f7     e594ea5           glob. rt.  +10.2   0     +17.9   0         n/a    n/m         `clock_tree_design`_
 tree_design_f10    e594ea5           glob. rt.  +10.6   0     +17.7   0         n/a    n/m         `clock_tree_design`_
+tree_chains_g1     e594ea5           glob. rt.  -12.8   -45   n/m     0         n/a    n/m         `clock_power`_
+release_1_1_grt    e594ea5           glob. rt.  +11.0   0     +18.0   0         n/a    10,106      `clock_power`_
+release_1_1_base   e594ea5           repair     +9.9    0     -10.9   n/a       0      10,141      `clock_power`_
 =================  ================  =========  ======  ====  ======  ========  =====  ==========  ================
 
 .. _place_trial: place_trial.rst
@@ -50,3 +55,4 @@ tree_design_f10    e594ea5           glob. rt.  +10.6   0     +17.7   0         
 .. _eco_revision: eco_revision.rst
 .. _clock_tree_design: clock_tree_design.rst
 .. _power_breakdown: power_breakdown.rst
+.. _clock_power: clock_power.rst

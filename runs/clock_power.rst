@@ -1,0 +1,210 @@
+Clock power
+===========
+
+The power of release 1.0 outside the macros is 8.905 mW, and its clock network draws 5.170 mW of
+it (power-breakdown record). The designed ``clk_core`` tree (clock-tree design record, trial f10)
+cut the tree drivers from 1,910 to 715 but raised the balancing chains from 686 to 935 cells, and
+every chain cell sat ahead of a clock gate or a leaf buffer, where it toggles in every cycle. This
+record follows the change that moved the chains behind the gates, from a trial on release 1.0's
+placement to the release run of 1.1.
+
+Estimate before routing
+-----------------------
+
+Sign-off's ``power`` check needs a routed database, so the trees were judged first with
+``scripts/power_estimate.tcl``: OpenROAD at TT with placement parasitics and the activity that
+sign-off's own ``power`` check of release 1.0 used (its ``activity/activity.tcl``, by pin name).
+Clock-network cells are left to the activity of their gate or clock, since their names recur
+between databases, and a gate copy takes its original's activity. Its tables go through
+``scripts/power_breakdown.py --estimate``.
+
+On release 1.0's global-route database it gave 8.914 mW outside the macros, against 8.890 mW from
+sign-off's check on the routed database before the repair stage and 8.905 mW after it, and its
+clock, register and logic groups were within 1% of sign-off's. A first version annotated every pin
+by name, which gave the new chain cells the activity of release 1.0's chain cells of the same
+names, always on, and read 12.05 mW for the trial below; it was replaced before any figure was
+used.
+
+Cause
+-----
+
+The gated clocks of release 1.0 toggled in 1.6% of the cycles on the workload (mean over the 277
+``GCLK`` pins in sign-off's activity, 275 of them under 10%). A chain cell ahead of a gate toggles
+in every cycle and draws about 1.8 uW, while behind the gate the same stage draws a few
+hundredths of that. On f10's tree stage the estimate put 1.725 mW in the 935 chain cells, of which
+394 chains ended at a gate's clock pin, 45 at a leaf buffer and 41 at a tap.
+
+Change
+------
+
+A gated branch is now delayed between its gate's output and the gate's loads, by ``BUFx4f``
+cells (commit 7064eba, ``flow/scripts/clock_tree_post.tcl``). Ungated leaves keep ``BUFx2``
+chains ahead of their leaf buffer, macro gates keep theirs ahead of the gate, and a tap is
+delayed ahead only where it carries two ungated leaves or more. The specification's Clocks
+section says the same, and its second review gave rows C10 to C18 of the design review.
+
+Trial g1 ran the tree stage, the ``shift`` hold step and global routing on release 1.0's
+placement with 4 threads, without the enable rule below. Its tree stage estimate was 7.327 mW
+outside the macros, against 8.247 mW for f10, but setup fell from +10.3 ps to -11.4 ps after the
+tree stage and to -12.84 ps at global route. Every path within 10 ps of the worst ended at an
+enable of the egress output gate and its copies, whose clock now came a chain earlier than their
+registers'::
+
+   END -14.6 u_egress.u_output_gate.u_icg_copy_15/ENA ICGx4_ASAP7_75t_L
+   END -10.6 u_egress.u_output_gate.u_icg_copy_12/ENA ICGx4_ASAP7_75t_L
+   END -9.9 u_egress.u_output_gate.u_icg_copy_13/ENA ICGx4_ASAP7_75t_L
+   END 7.0 u_egress.u_output_gate.u_icg/ENA ICGx4_ASAP7_75t_L
+   END 10.2 u_stats.jitter_decayed_9[31]$_DFF_P_/D SDFHx1_ASAP7_75t_L
+
+So a gate whose ``ENA`` is short of the setup margin plus 10 ps now takes as many stages of its
+chain ahead of it as cover the shortfall. The rule runs before the tree stage's repair, where the
+enable nets are not yet buffered (worst setup -466.8 ps there), so it moves more than the repaired
+slacks need. In the release run it moved 79 stages ahead of 29 gates: the 15 egress output gates,
+and 14 gates of the control registers' copy and result words::
+
+   clock: gate u_egress.u_output_gate.u_icg_copy_15 enable slack -466.8 ps, 3 stages moved ahead of it
+   clock: gate u_ctrl_regs.u_copy_gate.u_icg_copy_4 enable slack -115.6 ps, 6 stages moved ahead of it
+   clock: 29 gates took 79 stages ahead for their enables, worst setup -417.8
+
+Hold buffers
+------------
+
+``scripts/hold_causes.tcl`` follows each hold buffer (named ``hold*`` or ``sync_hold_*``, or a
+kit delay cell ``HB*``) through other buffers to the register pin that it serves, and takes the
+fast corner's worst hold path into that pin from the flow's extraction; the skew is the capture
+register's clock arrival less the launch register's at FF, as the sign-off helper's clock-arrival
+procedure gives it. On release 1.0's
+repaired database (the rebuild of the power-breakdown record, ``6_final.odb`` and
+``6_final.spef`` of the repair stage, func constraints with ``scan_en`` free as in the flow)::
+
+   hold_causes functional data input    from a port                1191
+   hold_causes functional data input    skew below 0 ps              29
+   hold_causes functional data input    skew below 10 ps             71
+   hold_causes functional data input    skew below 20 ps             77
+   hold_causes functional data input    no timed hold path          164
+   hold_causes ahead of logic           -                          1654
+   hold_causes scan input               skew below -10 ps           110
+   hold_causes scan input               skew below 0 ps            2647
+   hold_causes scan input               skew below 10 ps           2872
+   hold_causes scan input               skew below 20 ps            180
+   hold_causes scan input               skew below 30 ps             39
+   hold_causes scan input               skew 30 ps or more           46
+   hold_causes macro input              skew below -10 ps            11
+   hold_causes synchronizer input       no timed hold path           12
+   hold_causes total 9138
+
+(Rows of a few buffers are left out here.) A bucket "skew below N ps" holds the skews from N - 10
+to N ps. Of the 9,138 buffers, 5,915 serve scan inputs, and 5,519 of those serve links whose
+capture clock is within 10 ps of the launch clock at FF. Skew did not make them necessary: a scan
+link from ``QN`` to ``SI`` has no logic, about 28 ps of clock-to-output at FF against 5 ps of hold
+time and 8 ps of uncertainty, the 5% derate on the clock paths that the two registers do not
+share, and the flow's hold margin of 18 ps, so most links need one ``HB4xp67``. The 1,191 at
+functional inputs serve paths from the header and control ports, whose input delays count from
+the register clock pin nearest the mean arrival. The 1,654 ahead of logic sit on functional paths
+before a gate; the script does not follow them further. The buffers draw 0.060 mW in all, 0.7% of
+the power outside the macros, because scan paths are quiet in ``func``: fewer of them would save
+area and router work rather than power.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_RUN_ARGS=--record`` was started at 09:01:50 in a fresh clone of commit
+7064eba with an empty build folder, on 8 threads. The base's repair stage stopped twice on the
+detailed router's DRT-1231, a pin with no access point, on header-store flops that no change
+touched::
+
+   [ERROR DRT-1231] Pin u_header_store.g_entry\[2\].g_half\[13\].value\[9\]$_DFF_P_/SE does not have access point
+   repair: DRT-1231 on u_header_store.g_entry\[3\].g_half\[6\].value\[14\]$_DFF_P_/SI, wires of its cell and its neighbours taken off
+
+The first stop (8 minutes into the route) was met by taking off the wires of the named cell and
+its neighbours and routing again (commit b8ff8b0); that route stopped 36 minutes in on the second
+pin. Commit 99e8760 takes off every signal wire before the repair stage's route, so that the router
+takes every net from its guide. Each time ``make signoff`` was run again in the same checkout,
+brought up to the fix; the stages up to ``final`` were found unchanged by the content of their
+inputs and kept. The revision's steps were still running when this record was written.
+
+==============================  ==============================================
+Stage                           Wall time (end of stage)
+==============================  ==============================================
+synthesis to placement          11 min 11 s (09:13:01)
+tree stage and ``shift`` hold   about 9 min (4_1_cts 485 s)
+global route                    758 s (09:34:50)
+detailed route                  3,389 s, 30.8 GB (10:31:20)
+fill, final report, GDS         about 7 min (10:38)
+repair stage, third try         58 min, route 52 min at 31.7 GB (13:09), GDS 13:15
+==============================  ==============================================
+
+The two stopped repair tries took 18 and 55 minutes. Release 1.0's rebuild routed the base in
+2 h 14 min (8,029 s); this tree routed in 56 minutes with 22,777 violations after the first
+iteration against 25,992.
+
+.. image:: images/release_1_1_candidate_layout.png
+
+The repaired base as routed (``make picture`` on its database): the taps and their chains in
+red, the gated branches in orange, the control clock in blue.
+
+Figures of the repaired base, from the project's scripts and the flow's reports, and sign-off's
+``power`` check run on it alone (``--only power``, own output folder; 4 of 4 items passed)::
+
+   PASS  power        4 of 4 items passed, 252 s
+   figures: power_mw=26.765
+   report clock_power_mw 3.7172785845323575
+   report macro_power_mw 19.28736474865582
+   outside the macros                                                           7.478
+   leakage of standard cells 0.1257 mW, 1.68% of the power outside the macros
+
+=========================================  ===============  ===============
+Figure (repaired base)                     Release 1.0      1.1 candidate
+=========================================  ===============  ===============
+``power_mw``                               28.193 mW        26.765 mW
+power outside the macros                   8.905 mW         7.478 mW (-16.0%)
+``clock_power_mw``                         5.173 mW         3.717 mW
+chain cells ahead of gates and leaves      686, 1.116 mW    293, 0.479 mW
+chain cells behind gates (``BUFx4f``)      none             1,029, 0.109 mW
+standard-cell leakage                      0.137 mW         0.126 mW
+mean insertion SS / FF, lead check         457.1 / 275.2    346.9 / 227.4
+macros within the lead bar                 11               11
+hold buffers                               9,138            7,822
+standard cells, area (um2)                 77,782, 10,487   75,000, 10,141
+flow's final report, setup / hold          +0.32 / +4.45    +9.87 / +1.64
+``shift`` hold after the repair's route    +4.0             -10.9
+=========================================  ===============  ===============
+
+The power goal of the power-breakdown record, at least 15% below release 1.0 outside the macros
+(7.569 mW), is met on this database by 0.09 mW. The insertion aim of 330 ps at SS is missed by
+17 ps. Hold is not met: the repair stage repaired ``shift`` hold on the merged extraction
+(routed nets as routed, new ones estimated) and then, with the fix of commit 99e8760, routed every
+net again, so no net kept the parasitics that the repair saw, and ``shift`` hold after the route
+is -10.9 ps where release 1.0's, which kept the untouched wires, was +4.0 ps. The flow's final
+report, whose view leaves ``scan_en`` free, gives +1.64 ps of hold at FF. This base is not
+signed off.
+
+Hold buffers of the 1.1 candidate by ``scripts/hold_causes.tcl``, as above::
+
+   hold_causes ahead of logic           -                          1311
+   hold_causes functional data input    from a port                1087
+   hold_causes functional data input    skew below 0 ps               9
+   hold_causes macro input              skew below -10 ps            82
+   hold_causes scan input               skew below -10 ps            77
+   hold_causes scan input               skew below 0 ps            2338
+   hold_causes scan input               skew below 10 ps           2725
+   hold_causes scan input               skew below 20 ps            104
+   hold_causes scan input               skew below 30 ps             46
+   hold_causes total 7822
+
+The 1,316 fewer hold buffers are mostly on functional register inputs between branches (191 to
+19), ahead of logic (1,654 to 1,311) and on scan links (5,915 to 5,311). Macro inputs take 82
+against 11, since the macro leads came out nearer the bar's low end at FF (16.4 ps for context
+bank 0).
+
+What failed or was not checked
+------------------------------
+
+- Hold at sign-off, above. The next try must repair hold on the extraction of the final route,
+  for example by a second, incremental route of the new buffers' nets only, which the per-pin
+  retry of commit b8ff8b0 may have to carry.
+- The sign-off runs of both revisions and the revision's rebuild on this base had not finished
+  when this record was written; their figures are not here.
+- The insertion aim (330 ps) is missed by 17 ps.
+- ``scripts/power_estimate.tcl`` put this tree at 7.442 mW at global route; sign-off read 7.478 mW
+  on the repaired base.

@@ -49,30 +49,48 @@ at commit e594ea5 since the third pass and the revision's changes are patches in
 ## Release 1.1, in progress
 
 Release 1.1 lowers the block's power, both revisions, without giving up a target or margin of
-1.0. It is not built yet. From commit 7ade7c6 on, the flow builds a clock tree of its own design
-(specification, section Clocks), which has been taken to global routing on release 1.0's placement
-but not routed, so every signed-off figure in this file is still release 1.0's, and release 1.0 is
-built by `make signoff` in a checkout of its commit 32fc53f.
+1.0. It is not released. The flow now builds a clock tree of its own design (specification,
+section Clocks), whose balancing chains sit behind the clock gates, where they toggle only when a
+gate lets the clock through. The first full run of that flow (`make signoff SIGNOFF_RUN_ARGS=--record`
+from a fresh clone of commit 7064eba with an empty build folder, 8 threads) routed and repaired
+the base, which meets the power goal but misses hold in `shift` mode, so it is not signed off.
+Release 1.0 stays the signed-off release, built by `make signoff` in a checkout of commit
+32fc53f.
 
-| Figure | Release 1.0 | Release 1.1 so far |
+| Figure (repaired base) | Release 1.0 | 1.1 candidate |
 |---|---|---|
-| power, `power_mw` (macros at the 1.5 mW estimate) | 28.19 mW | not measured (needs a routed database) |
-| power outside the macros | 8.91 mW | not measured; goal at least 15% lower, 7.57 mW |
-| clock network power | 5.17 mW (58% of that) | not measured |
-| leakage of standard cells | 0.137 mW (1.5% of that) | no threshold-voltage recovery, as it is under 2% |
-| mean `clk_core` insertion at SS, lead check at the tree stage | 479.0 ps | 352.3 ps (aim: 330 ps at sign-off) |
-| setup at global route (flow's own) | -17.1 ps | +10.6 ps |
-| hold buffers added at the tree stage and in `shift` | 5,811 | 7,035 |
-| clock tree drivers, chain cells, gates | 1,910, 777, 277 | 715, 938, 418 |
+| power, `power_mw` (macros at the 1.5 mW estimate) | 28.19 mW | 26.77 mW |
+| power outside the macros (goal: at least 15% below 1.0, 7.57 mW) | 8.91 mW | 7.48 mW (-16.0%) |
+| clock network power, `clock_power_mw` | 5.17 mW | 3.72 mW |
+| leakage of standard cells | 0.137 mW (1.5% of the power outside the macros) | 0.126 mW (1.7%); no threshold-voltage recovery, as both are under 2% |
+| mean `clk_core` insertion at SS / FF, lead check (aim: 330 ps at SS) | 457.1 / 275.2 ps | 346.9 / 227.4 ps |
+| macro clock lead within 15 to 45 ps | 11 of 11 | 11 of 11 |
+| hold buffers | 9,138 | 7,822 |
+| standard cells, area | 77,782, 10,487 um2 | 75,000, 10,141 um2 |
+| setup / hold at FF, flow's final report | +0.32 / +4.45 ps | +9.87 / +1.64 ps |
+| hold in `shift` after the repair stage's route | +4.0 ps | -10.9 ps |
+| detailed route of the base, 8 threads | 2 h 14 min | 56 min |
 
-The 1.0 column is from a rebuild of release 1.0 ([power record](runs/power_breakdown.rst), sign-off
-`power` check on its repaired database, which gave the release run's `power_mw`; the insertion,
-setup and cell counts are the tree stage's and the flow's figures of that rebuild); the 1.1 column is from the last
-trial of the tree on the same placement ([tree record](runs/clock_tree_design.rst), trial f10,
-4 threads). What is open for 1.1: the full run from a clean checkout and its sign-off, with the
-revision built again on the new base; the power goal; the insertion aim after routing; statistics
-banks 2 and 3, whose macro clock lead came out 2 ps short of the 15 ps bar at FF at the tree
-stage; the hold buffers, which went up; and the hand-off check, which is not yet part of `make signoff`.
+The 1.0 column is from a rebuild of release 1.0 from a clean checkout of commit 0eac91a, whose
+flow inputs are those of 32fc53f ([power record](runs/power_breakdown.rst)); the 1.1 column is
+from the run above ([clock-power record](runs/clock_power.rst)). The power figures are sign-off's
+own `power` check, run on each repaired base alone; insertion and macro leads are `make
+check-clock-lead`'s script on the same databases, hold buffers `scripts/hold_causes.tcl`'s count.
+
+What is open for 1.1:
+
+- Hold. The repair stage now routes every net from its guide, because keeping the old wires
+  stopped the router twice with DRT-1231 (a pin with no access point) on flops that no change
+  touched. The hold repair before that route saw the old parasitics, so `shift` hold came out at
+  -10.9 ps. Hold must be repaired again on the final route's extraction.
+- The revision `mre_engine_eco` on the new base, and the sign-off runs of both revisions: the
+  run was still building them when this was written.
+- The insertion aim: 346.9 ps at SS against 330 ps.
+- Wall time of `make signoff`: the base took 1 h 36 min to its final report and GDS, and the
+  repair stage 58 min, besides two tries of 18 and 55 minutes stopped by DRT-1231; the revision's
+  steps and both sign-off runs come on top.
+- The power goal is recorded in the run record only. It joins the sign-off configurations once a
+  signed-off database meets it.
 
 ## Targets
 
@@ -144,7 +162,8 @@ on each, with their bad cases: the scan shift simulation through every chain of 
 the four-state reset simulation of the final netlist, the SLVT share, the utilization of the L core
 at the start and the end, and the macro clock lead with the insertion delay; on the base the room
 left for the revision, and on the revision the cell counts of each change, the next-state proof
-of the registers that `equiv` leaves undecided, and the swap script's refusal of bad swap lists. `make signoff SIGNOFF_RUN_ARGS=--record` writes
+of the registers that `equiv` leaves undecided, and the swap script's refusal of bad swap lists;
+on both, the hand-off views and the check of their stand-alone SDC files with its bad case. `make signoff SIGNOFF_RUN_ARGS=--record` writes
 the runs' figures to `runs/signoff.csv`. `signoff` checks the
 port-register skew itself. The summary at the end lists each sign-off run as PASS, OPEN (the
 rows of `signoff/pending` stand, and `make signoff` does not fail on it) or FAIL, and each own
@@ -156,7 +175,7 @@ check as PASS or FAIL. Only SIGNOFF PASS with every own check passing is signed 
 | `tb/` | the self-checking testbench and the SRAM simulation models |
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `flow/` | flow settings, constraints by mode, floorplan, pin order, power grid and scan scripts |
-| `scripts/`, `mk/` | the project's own checks (floorplan, four-state reset, SLVT share, scan shift, utilization, macro clock lead, room for the revision, revision cell counts, register next-state proof) |
+| `scripts/`, `mk/` | the project's own checks (floorplan, four-state reset, SLVT share, scan shift, utilization, macro clock lead, room for the revision, revision cell counts, register next-state proof, hand-off SDC) and measurements (power estimate before routing, power breakdown, hold buffers by cause) |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `eco/` | the two functional changes of `mre_engine_eco`, as patches to `rtl/` and `tb/` |
 | `doc/` | specification, interface, design review and integration notes |
