@@ -304,9 +304,10 @@ balancing chains had been moved behind the gates.
        defined (setup margin, copies, test enable).
      - medium
      - The specification now defines the rule on each gate's and each copy's ``ENA`` pin against
-       the flow's 10 ps setup margin plus 10 ps. The rule runs before the tree stage's repair,
-       where the enable nets are not yet buffered, so it moves more stages than the repaired
-       slacks would need, which costs power and not timing. Enable hold gains the chain's delay.
+       the flow's 10 ps setup margin plus 10 ps. In the first full run it ran before the tree
+       stage's repair, on enable nets not yet buffered, and moved 79 stages ahead of 29 gates; it
+       now runs after that repair (23 stages, 16 gates in trial g3). Enable hold gains the
+       chain's delay.
      - the gating checks of setup in ``func`` at SS in the sign-off run
    * - C14
      - The text did not say where a chain goes when a gate drives cluster buffers, nor whether the

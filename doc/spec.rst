@@ -576,9 +576,11 @@ thirds of a stage.
 
 Since a gate's clock then arrives ahead of its registers' by the chain, the gate's functional
 enable (``ENA``) is timed against that earlier clock. After balancing, the macro chains and the
-scan order, the constraints are read, and a gate whose ``ENA`` is short of the flow's setup margin
-(10 ps) plus 10 ps takes as many stages of its chain ahead of it as cover the shortfall. The tree
-stage's setup and hold repair follows.
+scan order, the constraints are read and the tree stage's setup and hold repair is made. A gate
+whose ``ENA`` is then short of the flow's setup margin (10 ps) plus 10 ps takes as many stages of
+its chain ahead of it as cover the shortfall. Judged before the repair, on enable nets not yet
+buffered, the rule moved 79 stages ahead of 29 gates in the first full run, against 23 ahead of 16
+after it.
 
 The control tree is held to the same target as the core tree, because both carry the tester's
 clock in ``shift`` mode.
@@ -595,11 +597,13 @@ macro inputs, at both corners. The macro input paths can spare it, since a regis
 needs little of 943 - 30 - 50 - 45 = 818 ps even at the largest lead, and the hold needed at the
 macro inputs drops to 35 ps plus uncertainty at the smallest lead. The macro feeds come from the
 pin on their own, so that they are early whatever depth the register tree has, and each macro
-gate takes the shortest chain that brings
-its lead within the 15 to 45 ps bar at both corners, since each picosecond of lead at the fast
-corner spares hold buffers at the macro inputs. Where no chain does, it takes the one with the
-larger margin at the worse corner. A long wire is nearly as slow at the fast corner
-as at the slow one while a cell is not, which is why the feeds are repeated. A macro clock pin loads
+gate takes the shortest chain that brings its lead within the 15 to 45 ps bar with 5 ps to spare
+at both corners, since each picosecond of lead at the fast corner spares hold buffers at the macro
+inputs. Where no chain does, it takes the one with the larger margin at the worse corner. A macro
+chain stage drives the gate's large clock pin, so its delay (about 22 ps at SS and 12 ps at FF) is
+measured on the macro chains after a first sizing, and the chains are sized once more after the
+last balancing pass. A long wire is nearly as slow at the fast corner as at the slow one while a
+cell is not, which is why the feeds are repeated. A macro clock pin loads
 its gate with 25 fF, which an ``ICGx2`` drives with 165 ps of slew at the slow corner, so the macro
 gates are ``ICGx8DC_ASAP7_75t_L``.
 

@@ -208,3 +208,43 @@ What failed or was not checked
 - The insertion aim (330 ps) is missed by 17 ps.
 - ``scripts/power_estimate.tcl`` put this tree at 7.442 mW at global route; sign-off read 7.478 mW
   on the repaired base.
+
+Trial g3: macro chains measured and the enable rule after repair
+----------------------------------------------------------------
+
+The release run's tree stage left six macros outside the lead bar by the lead check at ``4_cts``
+(context banks 0 and 1, both key banks, statistics banks 2 and 3), against two for f10. The
+tree stage run again with a print for each macro pass (trial g2, 4 threads, release 1.0's
+placement, the release run's tree otherwise) shows why: the macro chains were sized with the stage delay measured on
+the balancing chains, 16.3 ps at SS and 9.3 ps at FF since those are now ``BUFx4f`` cells behind
+gates, while a ``BUFx2`` stage ahead of a macro gate, which drives its 6.2 fF clock pin, moves the
+lead by 22.1 ps and 12.1 ps. The second pass then took the shortest chain that met the bar on
+the wrong stage, often with under 1 ps to spare (context bank 0 went from a 27.9/19.3 ps lead to
+57.7/33.6 ps when its one stage came off), and the last balancing pass moved the driving
+registers once more.
+
+Trial g3 (4 threads, on release 1.0's placement, the flow of commit 674b6c5 with the change below, which
+is in the flow from the next commit on; the release run above predates it)
+measures the macro stage on the macro chains after the first pass, takes a length with 5 ps to
+spare at both corners where one has it and the best margin otherwise, and sizes the chains once
+more after the last balancing pass. It also judges the enable rule after the tree stage's repair,
+when the enable nets are buffered::
+
+   clock: macro chain stage 22.1 ps slow, 12.1 ps fast
+   clock: 16 gates took 23 stages ahead for their enables, worst setup 10.4
+
+=====================================  ============  ============
+Tree stage, then global route          Release run   g3
+=====================================  ============  ============
+stages moved ahead for enables         79 (29)       23 (16)
+macros outside the lead bar, check     6             3
+estimate outside the macros, GRT       7.442 mW      7.372 mW
+setup after the tree stage             +11.2 ps      +10.2 ps
+setup at global route                  +11.0 ps      +9.3 ps
+hold at global route                   +18.0 ps      +16.8 ps
+hold buffers, tree stage and shift     6,537 + 535   6,592 + 528
+=====================================  ============  ============
+
+Statistics banks 0, 2 and 3 still lead by 10.9 to 13.8 ps at FF in g3, with 21.5 to 41.8 ps at
+SS: no whole number of stages brings both corners into the bar, since the gates of banks 2 and 3
+sit about 41 um from their clock pins (design review, C3).

@@ -542,7 +542,13 @@ proc driver_mean {macro_name} {
   return [list [expr {$slow / $count}] [expr {$fast / $count}]]
 }
 
-foreach pass {1 2} {
+# A macro chain stage drives a gate with a large clock pin, so its delay is measured on the
+# macro chains themselves after the first pass. A length is taken only with 5 ps to spare at
+# both corners where one has it, since a stage moves the lead by 15 to 30 ps.
+set ::macro_stage_slow $::stage_slow
+set ::macro_stage_fast $::stage_fast
+proc macro_chains {pass} {
+  set moved {}
   foreach entry $::mre_macro_gates {
     lassign $entry gate_name macro_name
     lassign [pin_arrival "$macro_name/clk"] slow fast
@@ -551,10 +557,10 @@ foreach pass {1 2} {
     set best ""
     set best_margin -1e9
     for {set steps -[chain_length $clock_pin]} {$steps <= 8} {incr steps} {
-      set lead_slow [expr {$driver_slow - $slow - $steps * $::stage_slow}]
-      set lead_fast [expr {$driver_fast - $fast - $steps * $::stage_fast}]
+      set lead_slow [expr {$driver_slow - $slow - $steps * $::macro_stage_slow}]
+      set lead_fast [expr {$driver_fast - $fast - $steps * $::macro_stage_fast}]
       set margin [expr {min($lead_slow - 15.0, 45.0 - $lead_slow, $lead_fast - 15.0, 45.0 - $lead_fast)}]
-      if {$margin >= 0.0} {
+      if {$margin >= 5.0} {
         set best $steps
         break
       }
@@ -571,12 +577,44 @@ foreach pass {1 2} {
     } elseif {$best < 0} {
       undelay_pin $clock_pin [expr {-$best}]
     }
+    if {$best != 0} {
+      lappend moved [list $macro_name $best [expr {$driver_slow - $slow}] [expr {$driver_fast - $fast}]]
+    }
+    puts [format "clock: macro pass %s %s lead %.1f/%.1f ps, %+d stages" $pass $macro_name \
+      [expr {$driver_slow - $slow}] [expr {$driver_fast - $fast}] $best]
   }
   estimate_parasitics -placement
+  return $moved
 }
 
-# the macro chains load the same taps, so the branches are checked once more
+proc lead_of {macro_name} {
+  lassign [pin_arrival "$macro_name/clk"] slow fast
+  lassign [driver_mean $macro_name] driver_slow driver_fast
+  return [list [expr {$driver_slow - $slow}] [expr {$driver_fast - $fast}]]
+}
+
+set moved [macro_chains 1]
+set sum_slow 0.0
+set sum_fast 0.0
+set sum_steps 0
+foreach item $moved {
+  lassign $item macro_name steps before_slow before_fast
+  lassign [lead_of $macro_name] after_slow after_fast
+  set sum_slow [expr {$sum_slow + $before_slow - $after_slow}]
+  set sum_fast [expr {$sum_fast + $before_fast - $after_fast}]
+  incr sum_steps $steps
+}
+if {$sum_steps > 0 && $sum_slow > 0 && $sum_fast > 0} {
+  set ::macro_stage_slow [expr {$sum_slow / $sum_steps}]
+  set ::macro_stage_fast [expr {$sum_fast / $sum_steps}]
+}
+puts [format "clock: macro chain stage %.1f ps slow, %.1f ps fast" $::macro_stage_slow $::macro_stage_fast]
+macro_chains 2
+
+# the macro chains load the same taps, so the branches are checked once more, and the macro
+# chains after them
 balance_branches 1 0.67
+macro_chains 3
 
 set means [branch_means]
 set chained 0
@@ -769,7 +807,8 @@ useful_skew 3 $::env(SETUP_SLACK_MARGIN) 150
 # gates, the 16 gates of the egress output register (one enable from the output handshake) missed
 # setup by up to 14.6 ps at the tree stage. A gate whose enable is short of the setup margin plus
 # 10 ps takes as many stages of its chain ahead of it as cover the shortfall: the registers keep
-# their arrival, and the gate's clock comes later by the stages moved.
+# their arrival, and the gate's clock comes later by the stages moved. Judged before the repair, in
+# the first full run, the rule moved 79 stages for 29 gates on slacks of unbuffered enable nets.
 proc gate_enables {margin_ps} {
   set moved_gates 0
   set moved_stages 0
@@ -791,10 +830,13 @@ proc gate_enables {margin_ps} {
   puts [format "clock: %d gates took %d stages ahead for their enables, worst setup %s" \
     $moved_gates $moved_stages [sta::format_time [sta::worst_slack_cmd max] 1]]
 }
-gate_enables [expr {$::env(SETUP_SLACK_MARGIN) + 10.0}]
 
 # setup and hold repair at both corners
 repair_timing_helper
+
+# after the repair, so that the enables are judged with their nets buffered; a stage moved ahead
+# only adds setup at the enable and takes hold from it, which the gate's early clock has to spare
+gate_enables [expr {$::env(SETUP_SLACK_MARGIN) + 10.0}]
 
 # Synchronizer inputs
 # Both trees carry the tester's clock in shift mode, where the first stage of each synchronizer
