@@ -86,6 +86,9 @@ What is open for 1.1:
 - The revision `mre_engine_eco` on the new base, and the sign-off runs of both revisions: the
   run was still building them when this was written.
 - The insertion aim: 346.9 ps at SS against 330 ps.
+- The tree stage of the current flow differs from the candidate's: from commit dc148c7 on it sizes
+  the macro chains on their own measured stage and judges the gate-enable rule after the tree
+  stage's repair (trial g3, taken to global route only).
 - Wall time of `make signoff`: the base took 1 h 36 min to its final report and GDS, and the
   repair stage 58 min, besides two tries of 18 and 55 minutes stopped by DRT-1231; the revision's
   steps and both sign-off runs come on top.
