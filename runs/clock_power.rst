@@ -179,6 +179,29 @@ is -10.9 ps where release 1.0's, which kept the untouched wires, was +4.0 ps. Th
 report, whose view leaves ``scan_en`` free, gives +1.64 ps of hold at FF. This base is not
 signed off.
 
+The whole sign-off run on the repaired base (``signoff run signoff/mre_engine.toml -j 4`` with an
+output folder of its own, started at 13:27 beside the revision's steps) shows that the hold miss is
+small: every check that had ended by 14:15 passed but ``slack``, which missed one item::
+
+   FAIL  slack        38 of 39 items passed, 669 s
+           fail hold/shift/FF: -0.010857 ns (at least 0), u_ctrl_port.g_stage[2].stage_word[19]$_DFF_P_/QN to u_ctrl_regs.cmd_wdata[83]$_DFF_P_/D; 2 of 23633 endpoints miss, by 0.01182 ns in all
+   PASS  clocks       13 of 13 items passed, 1248 s
+   PASS  equiv        6 of 6 items passed, 448 s
+   PASS  electrical   13 of 13 items passed, 668 s
+   PASS  gatesim      20 of 20 items passed, 2164 s
+   PASS  mutants      2 of 2 items passed, 2584 s
+
+Both endpoints are control-port stage words captured into the command word of the control
+registers, a crossing that ``func`` times without hold but that ``shift`` times on the tester's
+clock. The launch register hangs on the control tree behind six ``BUFx4f`` stages and arrives at
+200.9 ps at FF; the capture register hangs on a copy of the control registers' copy gate, whose
+two ``BUFx2`` stages ahead are those that the enable rule moved, and arrives at 255.8 ps. The
+data path is a flip-flop and one inverter (56.8 ps). The other checks passed: ``lock``, ``size``,
+``structure``, ``placement``, ``design``, ``crossings``, ``grid``, ``lvs``, ``equiv``,
+``parasitics``, ``electrical``, ``corners``, ``power``, ``macros``, ``routing``, ``bench``,
+``coverage``, ``exceptions``, ``clocks``, ``constrained``, ``sdc``, ``ir``, ``rtl``, ``gatesim``
+and ``mutants``; ``drc`` and ``antenna`` and the project group were still running.
+
 Hold buffers of the 1.1 candidate by ``scripts/hold_causes.tcl``, as above::
 
    hold_causes ahead of logic           -                          1311
@@ -200,9 +223,12 @@ bank 0).
 What failed or was not checked
 ------------------------------
 
-- Hold at sign-off, above. The next try must repair hold on the extraction of the final route,
-  for example by a second, incremental route of the new buffers' nets only, which the per-pin
-  retry of commit b8ff8b0 may have to carry.
+- Hold at sign-off, above: two endpoints, -10.9 ps, in ``shift`` at FF. The next try must repair
+  hold on the extraction of the final route, for example by a second, incremental route of the
+  new buffers' nets only, which the per-pin retry of commit b8ff8b0 may have to carry. The two
+  header-store flops on which the router stopped were not beside any new cell: the first sits
+  between a chain cell behind a gate and a clock gate, both placed by the tree stage, so the
+  cause of the lost access points was not found.
 - The sign-off runs of both revisions and the revision's rebuild on this base had not finished
   when this record was written; their figures are not here.
 - The insertion aim (330 ps) is missed by 17 ps.

@@ -53,7 +53,10 @@ Release 1.1 lowers the block's power, both revisions, without giving up a target
 section Clocks), whose balancing chains sit behind the clock gates, where they toggle only when a
 gate lets the clock through. The first full run of that flow (`make signoff SIGNOFF_RUN_ARGS=--record`
 from a fresh clone of commit 7064eba with an empty build folder, 8 threads) routed and repaired
-the base, which meets the power goal but misses hold in `shift` mode, so it is not signed off.
+the base, which meets the power goal but misses hold in `shift` mode, so it is not signed off:
+sign-off's own run on it failed only `slack`, on two endpoints at -10.9 ps (`hold/shift/FF`), of
+the checks that had ended when this was written (25 passed; `drc`, `antenna` and the project group
+were still running).
 Release 1.0 stays the signed-off release, built by `make signoff` in a checkout of commit
 32fc53f.
 
@@ -82,7 +85,8 @@ What is open for 1.1:
 - Hold. The repair stage now routes every net from its guide, because keeping the old wires
   stopped the router twice with DRT-1231 (a pin with no access point) on flops that no change
   touched. The hold repair before that route saw the old parasitics, so `shift` hold came out at
-  -10.9 ps. Hold must be repaired again on the final route's extraction.
+  -10.9 ps on two control-port crossings into the command word. Hold must be repaired again on
+  the final route's extraction.
 - The revision `mre_engine_eco` on the new base, and the sign-off runs of both revisions: the
   run was still building them when this was written.
 - The insertion aim: 346.9 ps at SS against 330 ps.
