@@ -181,7 +181,9 @@ signed off.
 
 The whole sign-off run on the repaired base (``signoff run signoff/mre_engine.toml -j 4`` with an
 output folder of its own, started at 13:27 beside the revision's steps) shows that the hold miss is
-small: every check that had ended by 14:15 passed but ``slack``, which missed one item::
+small. It ended at 14:23 in 50 minutes::
+
+   SIGNOFF FAIL mre_engine (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
    FAIL  slack        38 of 39 items passed, 669 s
            fail hold/shift/FF: -0.010857 ns (at least 0), u_ctrl_port.g_stage[2].stage_word[19]$_DFF_P_/QN to u_ctrl_regs.cmd_wdata[83]$_DFF_P_/D; 2 of 23633 endpoints miss, by 0.01182 ns in all
@@ -196,11 +198,26 @@ registers, a crossing that ``func`` times without hold but that ``shift`` times 
 clock. The launch register hangs on the control tree behind six ``BUFx4f`` stages and arrives at
 200.9 ps at FF; the capture register hangs on a copy of the control registers' copy gate, whose
 two ``BUFx2`` stages ahead are those that the enable rule moved, and arrives at 255.8 ps. The
-data path is a flip-flop and one inverter (56.8 ps). The other checks passed: ``lock``, ``size``,
-``structure``, ``placement``, ``design``, ``crossings``, ``grid``, ``lvs``, ``equiv``,
-``parasitics``, ``electrical``, ``corners``, ``power``, ``macros``, ``routing``, ``bench``,
-``coverage``, ``exceptions``, ``clocks``, ``constrained``, ``sdc``, ``ir``, ``rtl``, ``gatesim``
-and ``mutants``; ``drc`` and ``antenna`` and the project group were still running.
+data path is a flip-flop and one inverter (56.8 ps). ``record`` fails because this database's
+cell area, excepted endpoints and power differ from release 1.0's ``runs/signoff.csv`` by more than
+2%, as a changed base must; the release run's ``--record`` writes them anew. The other 27 checks
+passed, ``drc`` and ``goals`` among them.
+
+=========================================  ===============  ===============
+Sign-off figure                            Release 1.0      1.1 candidate
+=========================================  ===============  ===============
+setup in ``func`` at SS                    +0.3 ps          +9.9 ps
+hold in ``func`` at FF                     +7.9 ps          +2.4 ps
+hold in ``shift`` at FF                    +4.0 ps          -10.9 ps
+``clock_latency_ns`` (mean insertion)      0.457            0.350
+clock-pin slew at TT                       48.4 ps          47.8 ps
+port-register skew (bar 47.2 ps)           37.3 ps          32.1 ps
+``cell_area_um2``                          10,251           9,905
+``wire_length_um``                         715,358          713,866
+=========================================  ===============  ===============
+
+Setup is better by 9.6 ps, but both hold bars of 1.0 are missed: ``func`` hold at FF by 5.5 ps
+and ``shift`` hold at FF by 14.9 ps.
 
 Hold buffers of the 1.1 candidate by ``scripts/hold_causes.tcl``, as above::
 
@@ -223,7 +240,8 @@ bank 0).
 What failed or was not checked
 ------------------------------
 
-- Hold at sign-off, above: two endpoints, -10.9 ps, in ``shift`` at FF. The next try must repair
+- Hold at sign-off, above: two endpoints at -10.9 ps in ``shift`` at FF, and ``func`` hold at FF
+  of +2.4 ps against release 1.0's +7.9 ps. The next try must repair
   hold on the extraction of the final route, for example by a second, incremental route of the
   new buffers' nets only, which the per-pin retry of commit b8ff8b0 may have to carry. The two
   header-store flops on which the router stopped were not beside any new cell: the first sits

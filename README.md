@@ -54,9 +54,10 @@ section Clocks), whose balancing chains sit behind the clock gates, where they t
 gate lets the clock through. The first full run of that flow (`make signoff SIGNOFF_RUN_ARGS=--record`
 from a fresh clone of commit 7064eba with an empty build folder, 8 threads) routed and repaired
 the base, which meets the power goal but misses hold in `shift` mode, so it is not signed off:
-sign-off's own run on it failed only `slack`, on two endpoints at -10.9 ps (`hold/shift/FF`), of
-the checks that had ended when this was written (25 passed; `drc`, `antenna` and the project group
-were still running).
+sign-off's own run on it gave SIGNOFF FAIL with 27 checks passed, `drc` among them, and two
+failed: `slack`, on two endpoints at -10.9 ps (`hold/shift/FF`), and `record`, whose figures are
+still release 1.0's. Setup at SS is +9.9 ps against +0.3 ps, but hold in `func` at FF is +2.4 ps
+against 1.0's +7.9 ps.
 Release 1.0 stays the signed-off release, built by `make signoff` in a checkout of commit
 32fc53f.
 
@@ -72,6 +73,7 @@ Release 1.0 stays the signed-off release, built by `make signoff` in a checkout 
 | standard cells, area | 77,782, 10,487 um2 | 75,000, 10,141 um2 |
 | setup / hold at FF, flow's final report | +0.32 / +4.45 ps | +9.87 / +1.64 ps |
 | hold in `shift` after the repair stage's route | +4.0 ps | -10.9 ps |
+| sign-off: setup in `func` at SS, hold in `func` and `shift` at FF | +0.3, +7.9, +4.0 ps | +9.9, +2.4, -10.9 ps |
 | detailed route of the base, 8 threads | 2 h 14 min | 56 min |
 
 The 1.0 column is from a rebuild of release 1.0 from a clean checkout of commit 0eac91a, whose
