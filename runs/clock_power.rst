@@ -237,6 +237,25 @@ The 1,316 fewer hold buffers are mostly on functional register inputs between br
 against 11, since the macro leads came out nearer the bar's low end at FF (16.4 ps for context
 bank 0).
 
+Revision
+--------
+
+The revision was built on this base by the same steps (``make eco-route``; each step within its
+200-cell bound: 161 and 69 cells added, none moved or resized), its repair stage routing every net
+from its guide as the base's did. Its repair stage read ``shift`` hold of +7.9 ps after its route
+and the threshold-voltage swap left the flow's view at +13.5 ps of setup and +8.1 ps of hold. The
+lead check gave a mean insertion of 347.1 ps at SS and 227.5 ps at FF, with all 11 macros in the
+bar. Sign-off's ``power`` check on it alone (own output folder)::
+
+   figures: power_mw=26.801
+   outside the macros                                                           7.514
+   leakage of standard cells 0.1265 mW, 1.68% of the power outside the macros
+   report clock_power_mw 3.728561173224232
+
+Release 1.0's revision, measured the same way on a rebuild of it, gave 28.227 mW and 8.940 mW
+outside the macros, so the revision's power outside the macros is 16.0% lower, and its goal
+(7.599 mW) is met by 0.085 mW.
+
 What failed or was not checked
 ------------------------------
 
@@ -247,8 +266,8 @@ What failed or was not checked
   header-store flops on which the router stopped were not beside any new cell: the first sits
   between a chain cell behind a gate and a clock gate, both placed by the tree stage, so the
   cause of the lost access points was not found.
-- The sign-off runs of both revisions and the revision's rebuild on this base had not finished
-  when this record was written; their figures are not here.
+- The revision's whole sign-off run and the project's own checks of both revisions had not
+  finished when this record was written; their figures are not here.
 - The insertion aim (330 ps) is missed by 17 ps.
 - ``scripts/power_estimate.tcl`` put this tree at 7.442 mW at global route; sign-off read 7.478 mW
   on the repaired base.

@@ -65,6 +65,7 @@ Release 1.0 stays the signed-off release, built by `make signoff` in a checkout 
 |---|---|---|
 | power, `power_mw` (macros at the 1.5 mW estimate) | 28.19 mW | 26.77 mW |
 | power outside the macros (goal: at least 15% below 1.0, 7.57 mW) | 8.91 mW | 7.48 mW (-16.0%) |
+| revision `mre_engine_eco`: power outside the macros (goal 7.60 mW) | 8.94 mW | 7.51 mW (-16.0%) |
 | clock network power, `clock_power_mw` | 5.17 mW | 3.72 mW |
 | leakage of standard cells | 0.137 mW (1.5% of the power outside the macros) | 0.126 mW (1.7%); no threshold-voltage recovery, as both are under 2% |
 | mean `clk_core` insertion at SS / FF, lead check (aim: 330 ps at SS) | 457.1 / 275.2 ps | 346.9 / 227.4 ps |
@@ -89,8 +90,9 @@ What is open for 1.1:
   touched. The hold repair before that route saw the old parasitics, so `shift` hold came out at
   -10.9 ps on two control-port crossings into the command word. Hold must be repaired again on
   the final route's extraction.
-- The revision `mre_engine_eco` on the new base, and the sign-off runs of both revisions: the
-  run was still building them when this was written.
+- The revision `mre_engine_eco` was built on the new base by the same steps and meets its power
+  goal too (7.51 mW outside the macros against 8.94 mW), but its whole sign-off run and the
+  project's own checks of both revisions had not finished when this was written.
 - The insertion aim: 346.9 ps at SS against 330 ps.
 - The tree stage of the current flow differs from the candidate's: from commit dc148c7 on it sizes
   the macro chains on their own measured stage and judges the gate-enable rule after the tree
