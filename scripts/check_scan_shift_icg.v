@@ -32,3 +32,21 @@ module ICGx8DC_ASAP7_75t_L (
   );
 
 endmodule
+
+
+// gates of the designed tree that drive their registers directly
+module ICGx4_ASAP7_75t_L (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  ICGx2_ASAP7_75t_L gate (
+    .CLK  (CLK),
+    .ENA  (ENA),
+    .SE   (SE),
+    .GCLK (GCLK)
+  );
+
+endmodule
