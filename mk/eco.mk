@@ -257,8 +257,9 @@ eco-route: eco-place
 	echo $$sum > $(ECO_RESULTS)/6_final.sha256
 
 # The swap script must refuse a list whose old master is not the cell's, a new master of another
-# size or with other pins (base cell _59631_, an AO21x1 given AND3x1's pins), an
-# instance that does not exist and a line of the wrong form, and write no database.
+# size or with other pins (the netlist's first AO21x1_ASAP7_75t_L, given AND3x1's pins), an
+# instance that does not exist and a line of the wrong form, and write no database. The AO21x1 is
+# looked up, since the repair stage swaps other cells' flavours on each base.
 VT_SWAP_BAD = $(CHECK_WORK)/vt_swap_bad
 
 check-vt-swap-bad: eco-route
@@ -271,7 +272,9 @@ check-vt-swap-bad: eco-route
 	echo "$$cell $$old TAPCELL_ASAP7_75t_L" > $(VT_SWAP_BAD)/size.txt; \
 	echo "no_such_cell $$old $$new" > $(VT_SWAP_BAD)/instance.txt; \
 	echo "$$cell $$new" > $(VT_SWAP_BAD)/form.txt; \
-	echo "_59631_ AO21x1_ASAP7_75t_L AND3x1_ASAP7_75t_L" > $(VT_SWAP_BAD)/pins.txt; \
+	pins_cell=$$(awk '$$1 == "AO21x1_ASAP7_75t_L" && $$2 ~ /^_[0-9]+_$$/ {print $$2; exit}' $(ECO_RESULTS)/6_final.v); \
+	test -n "$$pins_cell" || { echo "check-vt-swap-bad: ERROR no AO21x1_ASAP7_75t_L in $(ECO_RESULTS)/6_final.v" >&2; exit 1; }; \
+	echo "$$pins_cell AO21x1_ASAP7_75t_L AND3x1_ASAP7_75t_L" > $(VT_SWAP_BAD)/pins.txt; \
 	for case in old_master:"is $$old, not $$new" size:"differ in size" instance:"no instance no_such_cell" \
 			form:"expected instance, old master, new master" pins:"differ in pins"; do \
 		name=$${case%%:*}; message=$${case#*:}; \
