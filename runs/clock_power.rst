@@ -256,6 +256,45 @@ Release 1.0's revision, measured the same way on a rebuild of it, gave 28.227 mW
 outside the macros, so the revision's power outside the macros is 16.0% lower, and its goal
 (7.599 mW) is met by 0.085 mW.
 
+``make signoff`` was stopped when it began the base's whole sign-off run, one that had already been
+made beside it, and the revision's whole sign-off run was made by hand (``signoff run
+signoff/mre_engine_eco.toml -j 6``, own output folder, 40 minutes)::
+
+   OPEN  equiv        5 of 6 items passed, 596 s
+           error registers: 4 of 11744 registers' next states are undecided: u_key_lookup.bank_addr[1], u_key_lookup.bank_addr[2], u_key_lookup.bank_addr[6], u_key_lookup.bank_addr[9] [open: tool: ...]
+   FAIL  record       15 of 18 items passed, 0 s
+   SIGNOFF FAIL mre_engine_eco (not signed off): 28 passed; failed: record; open: equiv; not applicable: antenna, rebuilt, levels, faults
+
+``slack`` passed: setup +13.5 ps in ``func`` at SS (bar +12.0 ps), hold +3.1 ps in ``func`` and
+``shift`` at FF (bars +8.4 and +7.2 ps). ``equiv`` left the same four CRC registers undecided as on
+release 1.0, so its ``tool:`` row stands, and the project's ``check-register-equiv`` proved those
+four. ``record`` fails on the base's figures of release 1.0, as for the base.
+
+Own checks
+----------
+
+The own checks of ``make signoff`` were run by hand on both databases with the loops of
+``mk/signoff.mk``. Three failed on the first try:
+
+- ``check-scan-shift``, its bad case and the revision's ``check-eco-scan-shift``: the netlist did
+  not compile, since the check's gate models had no ``ICGx4_ASAP7_75t_L``, which the designed tree
+  uses for 386 gates. With the model added (commit 3ede47e) all three passed: 16 chains shifted.
+- ``check-vt-swap-bad``: its "other pins" case named cell ``_59631_`` as an ``AO21x1`` of LVT, and
+  on this base the repair stage had swapped it to SLVT, so the script refused it for the wrong
+  fault. The case now looks the cell up in the netlist (commit 264e8aa), and the check passed.
+- ``check-reset-x-netlist`` on both: ``scan_out[7]`` and ``scan_out[10]`` stay unknown after reset
+  in ``func``, because the tree stage's scan order (leaf by leaf) now ends chains 7 and 10 on egress
+  output registers, which load only with the first header. This is a finding, not fixed here: a
+  chain should end on a register that reset defines, or the scan outputs should be held low
+  outside test.
+
+The others passed on the first try: ``check-vt``, ``check-utilization`` and its bad case,
+``check-clock-lead`` and its bad case, ``check-eco-room`` and its bad case, ``check-eco-counts``
+and its bad case, ``check-eco-copy`` and its bad case (a copy with a wrong enable refused),
+``check-register-equiv`` and its bad case, and the hand-off SDC check of both revisions and its
+bad case. The hand-off check read the sign-off slacks back: base ``func`` SS setup +9.9 ps and
+``shift`` FF hold -10.9 ps, revision ``func`` SS setup +13.5 ps and ``shift`` FF hold +3.4 ps.
+
 What failed or was not checked
 ------------------------------
 
@@ -266,8 +305,13 @@ What failed or was not checked
   header-store flops on which the router stopped were not beside any new cell: the first sits
   between a chain cell behind a gate and a clock gate, both placed by the tree stage, so the
   cause of the lost access points was not found.
-- The revision's whole sign-off run and the project's own checks of both revisions had not
-  finished when this record was written; their figures are not here.
+- Hold margins of the revision: +3.1 ps at FF in both modes, under release 1.0's bars (+8.4 and
+  +7.2 ps), though sign-off passes it.
+- ``check-reset-x-netlist`` fails on both revisions (scan outputs unknown after reset), above.
+- ``record`` fails on both, as the figures of ``runs/signoff.csv`` are release 1.0's; no run of
+  this candidate wrote them, since it is not released.
+- CI was not run on this session's commits; they change no file that CI's flow through placement
+  reads, but that was not run to show it.
 - The insertion aim (330 ps) is missed by 17 ps.
 - ``scripts/power_estimate.tcl`` put this tree at 7.442 mW at global route; sign-off read 7.478 mW
   on the repaired base.

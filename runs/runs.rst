@@ -43,6 +43,8 @@ tree_design_f10    e594ea5           glob. rt.  +10.6   0     +17.7   0         
 tree_chains_g1     e594ea5           glob. rt.  -12.8   -45   n/m     0         n/a    n/m         `clock_power`_
 release_1_1_grt    e594ea5           glob. rt.  +11.0   0     +18.0   0         n/a    10,106      `clock_power`_
 release_1_1_base   e594ea5           repair     +9.9    0     -10.9   n/a       0      10,141      `clock_power`_
+base_1_1_signoff   e594ea5           sign-off   +9.9    0     -10.9   n/a       0      9,905       `clock_power`_
+eco_1_1_signoff    e594ea5 + eco/    sign-off   +13.5   0     +3.1    n/a       0      9,933       `clock_power`_
 tree_macro_g3      e594ea5           glob. rt.  +9.3    0     +16.8   0         n/a    n/m         `clock_power`_
 =================  ================  =========  ======  ====  ======  ========  =====  ==========  ================
 

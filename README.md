@@ -91,8 +91,13 @@ What is open for 1.1:
   -10.9 ps on two control-port crossings into the command word. Hold must be repaired again on
   the final route's extraction.
 - The revision `mre_engine_eco` was built on the new base by the same steps and meets its power
-  goal too (7.51 mW outside the macros against 8.94 mW), but its whole sign-off run and the
-  project's own checks of both revisions had not finished when this was written.
+  goal too (7.51 mW outside the macros against 8.94 mW). Its sign-off run passed 28 checks, with
+  `equiv` open on the same four CRC registers as in 1.0 (its `tool:` row) and `record` failing
+  on 1.0's figures; its hold at FF is +3.1 ps in both modes, under 1.0's bars of +8.4 and +7.2 ps.
+- `check-reset-x-netlist` fails on both revisions: the tree stage's scan order ends chains 7 and 10
+  on egress output registers, so `scan_out[7]` and `scan_out[10]` are unknown after reset in
+  `func`. The other own checks pass, two of them after fixes found by this run (a gate model for
+  the scan shift check, a bad case of the swap script that named a cell the repair had swapped).
 - The insertion aim: 346.9 ps at SS against 330 ps.
 - The tree stage of the current flow differs from the candidate's: from commit dc148c7 on it sizes
   the macro chains on their own measured stage and judges the gate-enable rule after the tree
