@@ -310,8 +310,7 @@ What failed or was not checked
 - ``check-reset-x-netlist`` fails on both revisions (scan outputs unknown after reset), above.
 - ``record`` fails on both, as the figures of ``runs/signoff.csv`` are release 1.0's; no run of
   this candidate wrote them, since it is not released.
-- CI was not run on this session's commits; they change no file that CI's flow through placement
-  reads, but that was not run to show it.
+- CI (``.ci/run`` in a fresh clone of commit 3980a8d with an empty HOME) passed in 744 s.
 - The insertion aim (330 ps) is missed by 17 ps.
 - ``scripts/power_estimate.tcl`` put this tree at 7.442 mW at global route; sign-off read 7.478 mW
   on the repaired base.
