@@ -49,6 +49,8 @@ tree_macro_g3      e594ea5           glob. rt.  +9.3    0     +16.8   0         
 hold_touch_kept    e594ea5           det. rt.   n/m     n/m   n/m     n/a       128    n/m         `hold_repair`_
 hold_trial_base    e594ea5           sign-off   +11.8   0     +9.9    n/a       0      9,911       `hold_repair`_
 hold_trial_eco     e594ea5 + eco/    sign-off   +13.8   0     +11.7   n/a       0      9,938       `hold_repair`_
+release_run_base   e594ea5           sign-off   +4.1    0     +8.6    0         0      9,952       `release_run_1_1`_
+release_run_eco    e594ea5 + eco/    sign-off   +3.2    0     +11.5   n/a       0      9,979       `release_run_1_1`_
 =================  ================  =========  ======  ====  ======  ========  =====  ==========  ================
 
 .. _place_trial: place_trial.rst
@@ -63,3 +65,4 @@ hold_trial_eco     e594ea5 + eco/    sign-off   +13.8   0     +11.7   n/a       
 .. _power_breakdown: power_breakdown.rst
 .. _hold_repair: hold_repair.rst
 .. _clock_power: clock_power.rst
+.. _release_run_1_1: release_run_1_1.rst

@@ -49,64 +49,61 @@ at commit e594ea5 since the third pass and the revision's changes are patches in
 ## Release 1.1, in progress
 
 Release 1.1 lowers the block's power, both revisions, without giving up a target or margin of
-1.0. It is not released: no `make signoff` run of the current flow has been made from a clean
-checkout. Release 1.0 stays the signed-off release, built by `make signoff` in a checkout of
-commit 32fc53f.
+1.0. It is not released. Release 1.0 stays the signed-off release, built by `make signoff` in a
+checkout of commit 32fc53f, and `runs/signoff.csv` keeps its figures.
 
 The flow builds a clock tree of its own design (specification, section Clocks), whose balancing
-chains sit behind the clock gates, where they toggle only when a gate lets the clock through. The
-first full run of that flow (`make signoff SIGNOFF_RUN_ARGS=--record` from a fresh clone of commit
-7064eba, empty build folder, 8 threads) met the power goal but missed hold
-([clock-power record](runs/clock_power.rst)). The repair stage has since been changed
-([hold-repair record](runs/hold_repair.rst)). It repairs hold by delay stages at each endpoint's
-own pin, timed at the fast corner alone as sign-off times it, before its one route, and that route
-keeps the clock tree's wires. Run on the first run's database from the repair stage's clock
-session on (commit 7688093's flow, with the scan stitch of the first run), it gave the base
-SIGNOFF FAIL with 28 checks passed and only `record` failed, whose figures are still release
-1.0's, and the revision SIGNOFF FAIL with 28 passed, `equiv` open on its `tool:` row and
-`record` failed the same way. Every hold and setup bar of 1.0 held on both.
+chains sit behind the clock gates, and its repair stage repairs hold by delay stages at each
+endpoint's own pin, timed at the fast corner alone as sign-off times it
+([clock-power record](runs/clock_power.rst), [hold-repair record](runs/hold_repair.rst)). The
+release procedure, `make signoff SIGNOFF_RUN_ARGS=--record` in a fresh clone of commit cb303f9
+with an empty build folder on 8 threads, took 4 h 04 min, of which the base's detailed routing
+43 min ([release-run record](runs/release_run_1_1.rst)). It gave:
 
-| Figure (repaired base) | Release 1.0 | First 1.1 run | Hold-repair trial |
+- the base: SIGNOFF PASS, 27 checks passed, every bar of 1.0 held, and the power goal met; of its
+  own checks, `check-clock-lead` failed, with statistics bank 2 leading by 47.1 ps at SS against
+  the 15 to 45 ps bar, and the other ten passed;
+- the revision: SIGNOFF OPEN on its `equiv` `tool:` row alone, 27 passed, hold and power goal
+  met, but setup at SS of +3.2 ps against its bar of +12.0 ps; of its own checks,
+  `check-clock-lead` failed on the same bank (14.0 ps at FF), and the other eleven passed;
+- the hand-off views of both revisions, and their SDC checks passed.
+
+| Figure (repaired base unless named) | Release 1.0 | Hold-repair trial | Release run of 1.1 |
 |---|---|---|---|
-| power, `power_mw` (macros at the 1.5 mW estimate) | 28.19 mW | 26.77 mW | 26.76 mW |
-| power outside the macros (goal: at least 15% below 1.0, 7.569 mW) | 8.905 mW | 7.478 mW (-16.0%) | 7.477 mW (-16.0%) |
-| revision `mre_engine_eco`: power outside the macros (goal 7.599 mW) | 8.940 mW | 7.514 mW (-16.0%) | 7.511 mW (-16.0%) |
-| clock network power, `clock_power_mw` | 5.17 mW | 3.72 mW | 3.72 mW |
-| leakage of standard cells | 0.137 mW (1.5% of the power outside the macros) | 0.126 mW (1.7%) | 0.126 mW (1.7%); no threshold-voltage recovery, as all are under 2% |
-| mean `clk_core` insertion at SS / FF, lead check (aim: 330 ps at SS) | 457.1 / 275.2 ps | 346.9 / 227.4 ps | 347.0 / 227.5 ps |
-| macro clock lead within 15 to 45 ps | 11 of 11 | 11 of 11 | 11 of 11 |
-| hold buffers (power-breakdown group) | 9,138 | 7,822 | 7,988 |
-| standard-cell area, sign-off | 10,251 um2 | 9,905 um2 | 9,911 um2 |
-| sign-off: setup in `func` at SS | +0.3 ps | +9.9 ps | +11.8 ps |
-| sign-off: hold in `func` and `shift` at FF | +7.9, +4.0 ps | +2.4, -10.9 ps | +9.9, +10.3 ps |
-| revision: setup at SS, hold in `func` and `shift` at FF (bars +12.0, +8.4, +7.2) | +12.5, +8.4, +7.2 ps | +13.5, +3.1, +3.1 ps | +13.8, +12.2, +11.7 ps |
-| detailed route of the base, 8 threads | 2 h 14 min | 56 min | not run again |
-| the repair stage's route | n/m | 52 min | 43 min |
+| power, `power_mw` (macros at the 1.5 mW estimate) | 28.19 mW | 26.76 mW | 26.76 mW |
+| power outside the macros (goal: at least 15% below 1.0, 7.569 mW) | 8.905 mW | 7.477 mW (-16.0%) | 7.473 mW (-16.1%) |
+| revision `mre_engine_eco`: power outside the macros (goal 7.599 mW) | 8.940 mW | 7.511 mW (-16.0%) | 7.507 mW (-16.0%) |
+| clock network power, `clock_power_mw` | 5.17 mW | 3.72 mW | 3.70 mW |
+| leakage of standard cells | 0.137 mW (1.5% of the power outside the macros) | 0.126 mW (1.7%) | 0.127 mW (1.7%); no threshold-voltage recovery, as all are under 2% |
+| mean `clk_core` insertion at SS / FF, lead check (aim: 330 ps at SS) | 457.1 / 275.2 ps | 347.0 / 227.5 ps | 360.1 / 236.7 ps |
+| macro clock lead within 15 to 45 ps | 11 of 11 | 11 of 11 | 10 of 11 (base and revision) |
+| hold buffers (power-breakdown group) | 9,138 | 7,988 | 8,195 |
+| standard-cell area, sign-off | 10,251 um2 | 9,911 um2 | 9,952 um2 |
+| sign-off: setup in `func` at SS (bar +0.3 ps) | +0.3 ps | +11.8 ps | +4.1 ps |
+| sign-off: hold in `func` and `shift` at FF (bars +7.9, +4.0 ps) | +7.9, +4.0 ps | +9.9, +10.3 ps | +8.6, +8.6 ps |
+| revision: setup at SS, hold in `func` and `shift` at FF (bars +12.0, +8.4, +7.2) | +12.5, +8.4, +7.2 ps | +13.8, +12.2, +11.7 ps | **+3.2**, +11.5, +11.5 ps |
+| detailed route of the base, 8 threads | 2 h 14 min | not run again | 43 min |
+| `make signoff` from an empty build folder | n/m | n/a | 4 h 04 min |
 
-The 1.0 column is from a rebuild of release 1.0 from a clean checkout of commit 0eac91a, whose
-flow inputs are those of 32fc53f ([power record](runs/power_breakdown.rst)). The power figures
-are sign-off's own `power` check; insertion and macro leads are `make check-clock-lead`'s script
-on the same databases, and hold buffers the power-breakdown script's group.
+The 1.0 column is from release 1.0's run and a rebuild of release 1.0 from a clean checkout of
+commit 0eac91a, whose flow inputs are those of 32fc53f ([power record](runs/power_breakdown.rst)).
+The hold-repair trial ran the changed repair stage on an earlier run's database (commit 7688093's
+flow). The power figures are sign-off's own `power` check; insertion and macro leads are `make
+check-clock-lead`'s script on the same databases, and hold buffers the power-breakdown script's
+group.
 
 What is open for 1.1:
 
-- The release run: `make signoff SIGNOFF_RUN_ARGS=--record` from a clean checkout of the current
-  commit, which also builds the scan outputs held low by `test_mode` (commit 1545c75) and the tree
-  stage of commit dc148c7 (trial g3, taken to global route only) for the first time in a full run.
-  Its time is estimated at about 4 h 30 min, with the base's sign-off run beside the revision's
-  build; `runs/signoff.csv` and the hand-off views come from it.
-- `check-reset-x-netlist` failed on both databases of the first run, since chains 5 and 8 end on
-  registers without reset (`u_ctrl_regs.cam_wdata[6]`, `u_ctrl_regs.verdict[1]`). The scan outputs
-  are now gated with `test_mode`; on a tree-stage netlist of that change the check passes and its
-  bad case (one gate opened) fails, but no routed database of it exists yet.
-- Own checks of the hold-repair trial: on the base only `check-clock-lead` ran (passed) before the
-  flow's stage check removed the database; on the revision the scan shift, SLVT share,
-  utilization, clock-lead, register-proof, swap-script and copy bad-case checks passed,
-  `check-reset-x-netlist` failed as on the first run (bits 5 and 8, the scan stitch of that run),
-  and the cell-count checks and the copy check could not run, since the revision's first step was
-  placed again on a rebuilt base and stopped (see the hold-repair record).
-- The insertion aim: 347.0 ps at SS against 330 ps.
-- The power goal is now a goal of both sign-off configurations (`power_outside_macros_mw`).
+- The revision's setup bar. Its worst path is new logic of the statistics change, whose driver
+  net gained 32 loads; the repair session estimated that net from its placement, and its two
+  stages read 31.5 ps less there than on the routed database. The swap step then found every
+  cell on the path already SLVT.
+- The lead of statistics bank 2. Its lead at SS and at FF differ by 29.3 ps against a bar 30 ps
+  wide, since its clock gate sits about 41 um from the clock pin, so the route's drift of about
+  2 ps takes it out of the bar.
+- The insertion aim: 360.1 ps at SS against 330 ps, after the attempts of the clock-tree,
+  tree-design and clock-power records (best routed figure 347.0 ps, hold-repair trial).
+- A release run that passes all of the above.
 
 ## Targets
 
