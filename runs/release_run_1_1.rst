@@ -152,7 +152,10 @@ functional constraints at SS in plain sessions:
   ``place12042/A`` and a slew of 154.8 ps there, and the following buffer takes 52.3 ps. The
   revision's statistics change puts 32 new loads on that net: 37 pins in the base, 69 in the
   revision. The session estimated the changed net by placement (``estimate_parasitics
-  -placement``) and read 53.8 ps for both stages together, against 85.3 ps routed.
+  -placement``) and read 53.8 ps for both stages together, against 85.3 ps routed. Of that, the
+  wire to ``place12042/A`` took 5.0 ps (slew 109.3 ps) in the session and 33.0 ps (slew 154.8 ps)
+  routed. The net's routed length is 146.3 um in the base and 181.0 um in the revision, over a box
+  of 54.6 by 40.5 um (an ``odb`` reading of both final databases).
 
 The launch register's clock arrives at 379.3 ps and the capture register's at 329.1 ps, so the
 path also carries 50 ps of clock skew from the base's tree. The base's own repair met the same
