@@ -24,26 +24,23 @@ Wall time by stage
 
 From the time stamps of the make log (start 21:07:14, end 01:10:51):
 
-==========================================================  ===========  ============================
-Stage                                                       Wall time    Notes
-==========================================================  ===========  ============================
-synthesis                                                   1 min 23 s
-floorplan                                                   1 min 16 s
-placement                                                   7 min 23 s
-tree stage and its ``shift`` hold step                      8 min 09 s
-global and detailed routing                                 59 min 21 s  detailed router 43 min 0 s,
-                                                                         peak 30.6 GB
-final report and GDS                                        4 min 58 s
-repair stage (sessions, route, final report)                53 min 43 s  router 39 min 40 s, peak
-                                                                         31.4 GB
-revision: sources, both steps, repair, swap, final, GDS     1 h 13 min   router 41 min 1 s, peak
-                                                                         31.7 GB
-hand-off views of both revisions                            7 min 56 s
-base sign-off run, ``-j 4``, beside the revision's build    44 min 0 s   not on the critical path
-revision sign-off run, ``-j 10``, beside the own checks     20 min 46 s
-own checks and hand-off SDC checks, to the summary          26 min 22 s
-**total**                                                   **4 h 03 min 37 s**
-==========================================================  ===========  ============================
+========================================================  ===================  ========================================
+Stage                                                     Wall time            Notes
+========================================================  ===================  ========================================
+synthesis                                                 1 min 23 s
+floorplan                                                 1 min 16 s
+placement                                                 7 min 23 s
+tree stage and its ``shift`` hold step                    8 min 09 s
+global and detailed routing                               59 min 21 s          detailed router 43 min 0 s, peak 30.6 GB
+final report and GDS                                      4 min 58 s
+repair stage (sessions, route, final report)              53 min 43 s          router 39 min 40 s, peak 31.4 GB
+revision: sources, both steps, repair, swap, final, GDS   1 h 13 min 06 s      router 41 min 1 s, peak 31.7 GB
+hand-off views of both revisions                          7 min 56 s
+base sign-off run, ``-j 4``, beside the revision's build  44 min 0 s           not on the critical path
+revision sign-off run, ``-j 10``, beside the own checks   20 min 46 s
+own checks and hand-off SDC checks, to the summary        26 min 22 s
+**total**                                                 **4 h 03 min 37 s**
+========================================================  ===================  ========================================
 
 The base's detailed routing took 43 minutes from an empty build folder, against 2 h 14 min for
 release 1.0; the whole run fits one session with about two hours to spare. The kernel ended no
