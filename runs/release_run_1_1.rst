@@ -179,28 +179,28 @@ release 1.0. The cause is known; no change that shortens that wire has been trie
 Against release 1.0
 -------------------
 
-=========================================  ===================  ===================
-Figure                                     Release 1.0          This run
-=========================================  ===================  ===================
-base: SIGNOFF                              PASS, 28 passed      PASS, 27 passed
-base: setup in ``func`` at SS (bar +0.3)   +0.3 ps              +4.1 ps
-base: hold in ``func`` at FF (bar +7.9)    +7.9 ps              +8.6 ps
-base: hold in ``shift`` at FF (bar +4.0)   +4.0 ps              +8.6 ps
-base: ``power_mw``                         28.19 mW             26.76 mW
-base: outside the macros (goal 7.569)      8.905 mW             7.473 mW (-16.1%)
-base: ``clock_power_mw``                   5.17 mW              3.70 mW
-base: standard-cell leakage                0.137 mW             0.127 mW
-base: mean ``clk_core`` insertion SS / FF  457.1 / 275.2 ps     360.1 / 236.7 ps
-base: macros in the lead bar               11 of 11             10 of 11
-base: hold buffers                         9,138                8,195
-base: cell area (sign-off)                 10,251 um2           9,952 um2
-base: port-register skew, SS, ``clk_core`` 37.3 ps              34.1 ps
-base: clock-pin slew at TT                 48.4 ps              50.7 ps
-revision: SIGNOFF                          OPEN, ``equiv``      OPEN, ``equiv``
-revision: setup at SS (bar +12.0)          +12.5 ps             **+3.2 ps**
-revision: hold ``func`` / ``shift`` at FF  +8.4 / +7.2 ps       +11.5 / +11.5 ps
-revision: outside the macros (goal 7.599)  8.940 mW             7.507 mW (-16.0%)
-=========================================  ===================  ===================
+==========================================  ================  =================
+Figure                                      Release 1.0       This run
+==========================================  ================  =================
+base: SIGNOFF                               PASS, 28 passed   PASS, 27 passed
+base: setup in ``func`` at SS (bar +0.3)    +0.3 ps           +4.1 ps
+base: hold in ``func`` at FF (bar +7.9)     +7.9 ps           +8.6 ps
+base: hold in ``shift`` at FF (bar +4.0)    +4.0 ps           +8.6 ps
+base: ``power_mw``                          28.19 mW          26.76 mW
+base: outside the macros (goal 7.569)       8.905 mW          7.473 mW (-16.1%)
+base: ``clock_power_mw``                    5.17 mW           3.70 mW
+base: standard-cell leakage                 0.137 mW          0.127 mW
+base: mean ``clk_core`` insertion SS / FF   457.1 / 275.2 ps  360.1 / 236.7 ps
+base: macros in the lead bar                11 of 11          10 of 11
+base: hold buffers                          9,138             8,195
+base: cell area (sign-off)                  10,251 um2        9,952 um2
+base: port-register skew, SS, ``clk_core``  37.3 ps           34.1 ps
+base: clock-pin slew at TT                  48.4 ps           50.7 ps
+revision: SIGNOFF                           OPEN, ``equiv``   OPEN, ``equiv``
+revision: setup at SS (bar +12.0)           +12.5 ps          **+3.2 ps**
+revision: hold ``func`` / ``shift`` at FF   +8.4 / +7.2 ps    +11.5 / +11.5 ps
+revision: outside the macros (goal 7.599)   8.940 mW          7.507 mW (-16.0%)
+==========================================  ================  =================
 
 The 1.0 column is from release 1.0's run and the rebuild of the power record, as in the README.
 Insertion and leads are ``make check-clock-lead``'s script, hold buffers the power-breakdown
