@@ -137,28 +137,30 @@ The base as routed in this run (``scripts/layout_picture.py`` on its final datab
 Diagnosis of the two misses
 ---------------------------
 
-Setup of the revision. The worst path is new logic of the statistics change, from
-``u_stats.match_one_back_8`` to ``u_stats.stat_rdata[254]``. It was read three ways with the
-functional constraints at SS in plain sessions:
+Setup of the revision. The worst path is a path of the base, the statistics read-out's bypass
+from ``u_stats.match_one_back_8`` to ``u_stats.stat_rdata[254]``, whose cells the revision keeps.
+It was read four ways with the functional constraints at SS in plain sessions:
 
+- on the routed base, +11.5 ps, with four LVT cells on the path; the net of ``_50757_/Y``
+  (``INVx8``) has 37 pins, 50.2 fF, and gives 14.4 ps of wire delay to ``place12042/A``;
 - in the revision's functional session view (its database and the merged extraction, whose
-  changed nets are placement estimates), +9.9 ps, with four LVT cells on the path;
+  changed nets are placement estimates), +9.9 ps, with the same four LVT cells;
 - on the routed and swapped revision, +3.2 ps, with every cell on the path SLVT, so the swap step
-  has nothing left to swap;
-- on the routed path, the net of ``_50757_/Y`` (``INVx8``) gives 33.0 ps of wire delay to
-  ``place12042/A`` and a slew of 154.8 ps there, and the following buffer takes 52.3 ps. The
-  revision's statistics change puts 32 new loads on that net: 37 pins in the base, 69 in the
-  revision. The session estimated the changed net by placement (``estimate_parasitics
-  -placement``) and read 53.8 ps for both stages together, against 85.3 ps routed. Of that, the
-  wire to ``place12042/A`` took 5.0 ps (slew 109.3 ps) in the session and 33.0 ps (slew 154.8 ps)
-  routed. The net's routed length is 146.3 um in the base and 181.0 um in the revision, over a box
-  of 54.6 by 40.5 um (an ``odb`` reading of both final databases).
+  has nothing left to swap (before the swaps the revision's worst setup was -20.3 ps);
+- on the routed revision, the net of ``_50757_/Y`` has 69 pins and 77.9 fF: the statistics
+  change hangs 32 new loads on it. Its wire to ``place12042/A`` gives 33.0 ps (slew 154.8 ps),
+  against 5.0 ps (slew 109.3 ps) in the session, which estimated the changed net by placement
+  (``estimate_parasitics -placement``). The net's routed length is 146.3 um in the base and
+  181.0 um in the revision, over a box of 54.6 by 40.5 um (an ``odb`` reading of both final
+  databases).
 
 The launch register's clock arrives at 379.3 ps and the capture register's at 329.1 ps, so the
 path also carries 50 ps of clock skew from the base's tree. The base's own repair met the same
-kind of drift on a smaller scale: +13.9 ps in its session, +4.1 ps at sign-off. The next change
-is to estimate the repair's changed nets from their global route, not their placement, and to
-let the revision's functional session buffer a changed net of that size; it has not been tried.
+kind of drift on a smaller scale: +13.9 ps in its session, +4.1 ps at sign-off (on another path
+to the same register). The change that follows from this is to keep a base net's wire for its
+base loads when a step hangs many new loads on it, by putting the new loads behind a buffer of
+their own, and to estimate the repair's changed nets from their global route rather than their
+placement.
 
 Lead of statistics bank 2. The repair stage's clock session put one stage ahead of its clock gate
 and sized it for the best margin it could find::
@@ -236,4 +238,5 @@ What failed or was not checked
   split 29 clock leaf nets.
 - ``make signoff`` does not compare the margins with release 1.0's bars; they were read from the
   runs' reports for this record.
-- The revision was rebuilt and signed off once; no fix of the two misses has been run.
+- The revision was rebuilt and signed off once; no fix of the two misses had been run when this
+  run ended.

@@ -94,10 +94,10 @@ group.
 
 What is open for 1.1:
 
-- The revision's setup bar. Its worst path is new logic of the statistics change, whose driver
-  net gained 32 loads; the repair session estimated that net from its placement, and its two
-  stages read 31.5 ps less there than on the routed database. The swap step then found every
-  cell on the path already SLVT.
+- The revision's setup bar. Its worst path is a base path (+11.5 ps on the base) through a net
+  on which the statistics change hangs 32 new loads; the repair session estimated that net from
+  its placement, and its wire to the path's next buffer read 5.0 ps there and 33.0 ps routed.
+  The swap step then found every cell on the path already SLVT.
 - The lead of statistics bank 2. Its lead at SS and at FF differ by 29.3 ps against a bar 30 ps
   wide, since its clock gate sits about 41 um from the clock pin, so the route's drift of about
   2 ps takes it out of the bar.
