@@ -178,6 +178,56 @@ corners, while the registers' branches are mostly cells, whose delay at SS is ab
 that at FF. Bank 2 was in the bar in the hold-repair trial (an earlier tree stage) and in
 release 1.0. The cause is known; no change that shortens that wire has been tried.
 
+Trial: the new loads of a step behind a buffer
+----------------------------------------------
+
+``flow/scripts/eco_place.tcl`` now puts the new loads of a step behind a buffer of their own
+(``BUFx4f``, placed with the step's new cells) when a step hangs 16 or more of them on one net of
+the base, so that the base net keeps its wire for its base loads. Only the statistics change's
+32 loads on ``_14643_`` (the net of ``_50757_/Y``) reach that count; the control-port change's
+largest is 11. The trial ran ``make eco-route`` with that change on a copy of this run's build
+folder, so the base and its databases are this run's, and both steps were placed again::
+
+   eco: eco_step1_load_buffer_0 takes 32 new loads off _14643_, which keeps 38 pins
+   PASS eco_counts step1: added 162, removed 0, resized 0, moved 0, 162 of at most 200 changed
+   eco_diff: build/flow/results/asap7/mre_engine/eco/6_eco_step1.odb proved equivalent to build/eco_flow/step1/results/asap7/mre_engine/base/1_2_yosys.v at 26939 register, clock gate and macro inputs and output ports
+   PASS eco_counts step2: added 69, removed 0, resized 0, moved 0, 69 of at most 200 changed
+   repair: func after the clock steps
+   worst slack max -53.7
+   repair: func after slew and setup
+   worst slack max 9.3
+   vt_swap: before
+   worst slack max 7.7
+   vt_swap: 2 cells swapped, 0 taken back
+   vt_swap: after
+   worst slack max 14.4
+
+Before the swaps the routed revision now reads +7.7 ps against -20.3 ps in the release run, and
++14.4 ps after them. In a plain session at SS, the bypass path reads +15.7 ps and the worst path
+is ``u_header_store.g_entry[0].g_half[9].value[5]`` at +14.4 ps, a base path; ``_14643_`` has
+148.5 um of wire (146.3 um in the base).
+
+Sign-off's own run on the trial's revision (``signoff run signoff/mre_engine_eco.toml -j 10`` in
+the trial's checkout, no ``--record``)::
+
+   OPEN  equiv        5 of 6 items passed, 552 s
+   FAIL  record       13 of 18 items passed, 0 s
+           fail power_mw: 26.797, recorded as 28.227 (within 0.565)
+   figures: ... cell_area_um2=9979.5 wire_length_um=7.2139e+05 power_mw=26.797 period_ns=0.943 setup_slack_ns=0.014434 hold_slack_ns=0.008198 ... power_outside_macros_mw=7.5092
+   SIGNOFF FAIL mre_engine_eco (not signed off): 27 passed; failed: record; open: equiv; not applicable: lock, antenna, rebuilt, levels, faults
+
+Setup in ``func`` at SS is +14.4 ps (bar +12.0), hold at FF +11.6 ps in ``func`` and +11.4 ps in
+``shift`` (bars +8.4 and +7.2), and 7.509 mW lies outside the macros (goal 7.599). ``equiv``
+leaves the same four CRC registers undecided (its ``tool:`` row). ``record`` fails because the
+committed ``runs/signoff.csv`` holds release 1.0's figures; this is not a release run.
+
+Own checks of the trial's revision, run one by one with ``make`` in the trial's checkout: the
+step counts, the copy check (``PASS eco_copy: added 69 ... proved equivalent at 26961 points``),
+the SLVT share (3.48%), the scan shift simulation on the final netlist and the reset check
+passed; ``check-clock-lead`` failed on statistics bank 2 (45.7 ps at SS and 16.6 ps at FF), as in
+the release run. The bad cases of the revision's checks, the register proof and the hand-off
+were not run on the trial.
+
 Against release 1.0
 -------------------
 
@@ -238,5 +288,6 @@ What failed or was not checked
   split 29 clock leaf nets.
 - ``make signoff`` does not compare the margins with release 1.0's bars; they were read from the
   runs' reports for this record.
-- The revision was rebuilt and signed off once; no fix of the two misses had been run when this
-  run ended.
+- The revision's setup miss is met in the trial above (+14.4 ps), which is not a release run: its
+  base is this run's, and the revision's bad cases, register proof and hand-off were not run on
+  it. The lead of statistics bank 2 has no fix yet.

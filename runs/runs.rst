@@ -51,6 +51,7 @@ hold_trial_base    e594ea5           sign-off   +11.8   0     +9.9    n/a       
 hold_trial_eco     e594ea5 + eco/    sign-off   +13.8   0     +11.7   n/a       0      9,938       `hold_repair`_
 release_run_base   e594ea5           sign-off   +4.1    0     +8.6    0         0      9,952       `release_run_1_1`_
 release_run_eco    e594ea5 + eco/    sign-off   +3.2    0     +11.5   n/a       0      9,979       `release_run_1_1`_
+eco_load_buffer    e594ea5 + eco/    sign-off   +14.4   0     +11.4   n/a       0      9,980       `release_run_1_1`_
 =================  ================  =========  ======  ====  ======  ========  =====  ==========  ================
 
 .. _place_trial: place_trial.rst

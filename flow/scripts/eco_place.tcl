@@ -70,6 +70,53 @@ foreach inst [$::block getInsts] {
 }
 puts "eco: [llength $new_cells] new cells from [file tail $::env(ECO_EDITS)]"
 
+# Loads of a step on a net of the base
+# A step that hangs many new loads on a net of the base puts them behind a buffer of their own,
+# placed with the new cells, so that the net keeps its wire for its base loads. In the release
+# run of 1.1 the statistics change hung 32 loads on a 37-pin net of the base's setup-critical
+# read-out bypass; routed, its wire to a base load grew from 14.4 to 33.0 ps, while the repair's
+# placement estimate of the changed net gave 5.0 ps, and the revision's setup fell to +3.2 ps.
+# The buffer is named after the step's own cells (eco_step1_cell_N gives eco_step1_load_buffer_K).
+set load_buffer_min 16
+set load_buffer_master BUFx4f_ASAP7_75t_L
+set new_loads [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![dict exists $before_nets [$net getName]]} continue
+    dict lappend new_loads [$net getName] $iterm
+  }
+}
+set step_prefix ""
+foreach inst $new_cells {
+  if {[regexp {^(.*)_cell_\d+$} [$inst getName] -> step_prefix]} break
+}
+set load_buffers 0
+dict for {name iterms} $new_loads {
+  if {[llength $iterms] < $load_buffer_min} continue
+  if {$step_prefix eq ""} {
+    error "eco: no new cell named like <step>_cell_N, so the load buffer of $name has no name"
+  }
+  set buffer_name "${step_prefix}_load_buffer_$load_buffers"
+  if {[$::block findInst $buffer_name] ne "NULL"} {
+    error "eco: instance $buffer_name exists already"
+  }
+  set net [$::block findNet $name]
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $load_buffer_master] $buffer_name]
+  set output [odb::dbNet_create $::block "${step_prefix}_load_net_$load_buffers"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  lappend new_cells $buffer
+  dict set new_names $buffer_name 1
+  puts "eco: $buffer_name takes [llength $iterms] new loads off $name, which keeps [llength [$net getITerms]] pins"
+  incr load_buffers
+}
+
 # Positions
 # Each new cell goes to the centroid of the nets that it shares with placed cells, each net
 # counted once. Cells that only meet other new cells follow them over a few passes. Clock, scan

@@ -97,7 +97,10 @@ What is open for 1.1:
 - The revision's setup bar. Its worst path is a base path (+11.5 ps on the base) through a net
   on which the statistics change hangs 32 new loads; the repair session estimated that net from
   its placement, and its wire to the path's next buffer read 5.0 ps there and 33.0 ps routed.
-  The swap step then found every cell on the path already SLVT.
+  The swap step then found every cell on the path already SLVT. The revision's first step now
+  puts those loads behind a buffer of their own; a trial of that change on this run's base gave
+  the revision +14.4 ps of setup at sign-off (record, section Trial), but no release run has
+  included it yet.
 - The lead of statistics bank 2. Its lead at SS and at FF differ by 29.3 ps against a bar 30 ps
   wide, since its clock gate sits about 41 um from the clock pin, so the route's drift of about
   2 ps takes it out of the bar.
