@@ -218,8 +218,16 @@ balancing chains had been moved behind the gates.
        pin over a long unrepeated wire, which is slow at both corners and breaks the lead.
      - high
      - Partly confirmed on the placed database: channels A and B hold rows up to the north edge,
-       but channel C has none above y = 86 um, and the legalizer moved every ``ICGx8DC`` about
-       41 um from its pin. No change to the floorplan in this release.
+       but channel C has none above y = 86 um, and every ``ICGx8DC`` ended about 41 um from its
+       pin. No change to the floorplan in this release. Release 1.1 traced the 41 um to the tree
+       builder, which moves every clock gate to the middle of its output net's box, for a macro
+       gate the macro's middle (statistics banks 2 and 3 went to the far side of their macros,
+       77 um from the pin; their leads then spread by 29 ps between SS and FF). The placer had
+       left each gate beside its pin, where rows exist. The tree script now notes a site in the
+       channel beside each macro clock pin before the builder runs, and puts the gate back on it
+       after. At the tree stage, on the placement of the first release run of 1.1, every macro lead lies
+       within 21.4 to 36.4 ps at both corners (statistics bank 2: 33.2 and 31.8 ps, against 35.0
+       and 9.4 ps without the change).
      - ``make check-clock-lead``, and clock-pin slew in the sign-off run
    * - C4
      - The macro feed and the register tree share only the clock pin, so 5% OCV applies to almost

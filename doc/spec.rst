@@ -554,7 +554,10 @@ trunk                  Up to six taps hang on a ``BUFx24`` node at their centroi
                        nodes on the next, up to the root, a ``BUFx24`` at the clock pin.
 macro taps             The macro gates hang on a separate ``BUFx24`` at the clock pin. Each pair
                        of macros that face each other across a channel has its own feed from it,
-                       a chain of ``BUFx6f`` cells every 75 um ending in a ``BUFx12f``.
+                       a chain of ``BUFx6f`` cells every 75 um ending in a ``BUFx12f``. Each
+                       macro gate sits in the channel beside its macro's clock pin, level with
+                       it; the tree script puts it back there after the builder, which moves
+                       clock gates to the middle of their output net's box.
 =====================  ========================================================================
 
 Each gated branch and each ungated leaf is a branch, and the branches are balanced after the tree

@@ -11,6 +11,19 @@ set ::delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set ::gated_delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set ::delay_count 0
 
+# The builder has moved each macro gate to its macro's middle; it goes back to the site beside
+# the macro's clock pin that the script before the builder chose, and the detailed placement
+# after the macro chains legalizes it.
+dict for {gate_name site} $::mre_macro_gate_sites {
+  set gate [$::block findInst $gate_name]
+  lassign [$gate getLocation] x y
+  $gate setLocation [expr {round([lindex $site 0] * $::dbu)}] [expr {round([lindex $site 1] * $::dbu)}]
+  $gate setPlacementStatus PLACED
+  puts [format "clock: macro gate %s back beside its pin at %.1f %.1f from %.1f %.1f" $gate_name \
+    {*}$site [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+estimate_parasitics -placement
+
 # clock arrival at a pin, {slow ps fast ps}
 proc pin_arrival {pin_name} {
   sta::worst_slack_cmd max

@@ -103,6 +103,7 @@ proc drive_pins {master name x y iterms} {
 # beside its macro's clock pin.
 set macro_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set ::mre_macro_gates {}
+set ::mre_macro_gate_sites [dict create]
 set macro_gate_items {}
 foreach inst [$::block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -120,6 +121,30 @@ foreach inst [$::block getInsts] {
     error "clock: macro [$inst getName] is not driven by a clock gate"
   }
   $gate swapMaster $macro_gate_master
+  # Each macro gate goes in the channel beside its macro's clock pin, level with it, so that the
+  # gate drives the pin over a short wire. The tree builder moves every clock gate to the middle
+  # of its output net's box, which for a macro gate is the macro's middle, about 41 um from the
+  # pin, and for statistics banks 2 and 3 the far side of the macro, 77 um away. That wire's
+  # delay is the same at both corners, while the registers' branches are mostly cells, so it
+  # widened the spread of the lead between SS and FF to 29 ps against a bar 30 ps wide (release
+  # run of 1.1). The site is noted here, the macro feeds are built towards it, and the tree
+  # script puts the gate back on it once the builder has run.
+  set pin_box [$clock_pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $::dbu}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $::dbu}]
+  set macro_box [$inst getBBox]
+  set gate_width [expr {[$macro_gate_master getWidth] / double($::dbu)}]
+  set gate_height [expr {[$macro_gate_master getHeight] / double($::dbu)}]
+  if {$pin_x - [$macro_box xMin] / double($::dbu) < [$macro_box xMax] / double($::dbu) - $pin_x} {
+    set gate_x [expr {[$macro_box xMin] / double($::dbu) - 2.5 - $gate_width}]
+  } else {
+    set gate_x [expr {[$macro_box xMax] / double($::dbu) + 2.5}]
+  }
+  lassign [inst_center $gate] old_x old_y
+  place_at $gate $gate_x [expr {$pin_y - $gate_height}]
+  dict set ::mre_macro_gate_sites [$gate getName] [list $gate_x [expr {$pin_y - $gate_height}]]
+  puts [format "clock: macro gate %s moved from %.1f %.1f to %.1f %.1f, beside its pin at %.1f %.1f" \
+    [$gate getName] $old_x $old_y $gate_x [expr {$pin_y - $gate_height}] $pin_x $pin_y]
   lappend ::mre_macro_gates [list [$gate getName] [$inst getName]]
   lappend macro_gate_items [list {*}[inst_center $gate] [$gate findITerm CLK]]
 }
