@@ -225,9 +225,9 @@ balancing chains had been moved behind the gates.
        77 um from the pin; their leads then spread by 29 ps between SS and FF). The placer had
        left each gate beside its pin, where rows exist. The tree script now notes a site in the
        channel beside each macro clock pin before the builder runs, and puts the gate back on it
-       after. At the tree stage, on the placement of the first release run of 1.1, every macro lead lies
-       within 21.4 to 36.4 ps at both corners (statistics bank 2: 33.2 and 31.8 ps, against 35.0
-       and 9.4 ps without the change).
+       after. At the tree stage, on the placement of the first release run of 1.1, every macro
+       lead lies within 21.4 to 36.4 ps at both corners (statistics bank 2: 33.2 and 31.8 ps,
+       against 32.2 and 7.2 ps in that run).
      - ``make check-clock-lead``, and clock-pin slew in the sign-off run
    * - C4
      - The macro feed and the register tree share only the clock pin, so 5% OCV applies to almost

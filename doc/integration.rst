@@ -81,19 +81,21 @@ Each occupied layer, from the threshold-voltage layers to Pad, carries one obstr
 whole rectangle, and the notch is therefore obstructed on every layer. The chip floorplan must
 make room for the descriptor memory in the notch by its own means.
 
-``make handoff`` at the release commit 32fc53f, on the databases of the release run, took about
-5 minutes for both revisions (3 threads a session) and gave the following views. The counts are
-the same for both revisions; the GDS sizes differ.
+``make handoff`` in the release run of 1.1 (commit 5b634f9) took 7 min 56 s for both revisions (3
+threads a session) and gave the following views. The counts are the same for both revisions; the
+GDS sizes differ. The models have 16 clock-to-output arcs fewer than release 1.0's (627), as many
+as the ``scan_out`` ports, which have no arc in 1.1's models since they are held at 0 while
+``test_mode`` is 0.
 
 =======================================  ========================================
-Item                                     both revisions, release 1.0
+Item                                     both revisions, release 1.1
 =======================================  ========================================
-GDS                                      107 MB (base), 108 MB (revision)
+GDS                                      101 MB (base), 102 MB (revision)
 LEF pins                                 1,261 signal pins (M4 and M6 on the west
                                          and east edges, M5 and M7 on the south
                                          edge), ``VDD`` and ``VSS`` on M9
 LEF obstructions                         14, each over the whole rectangle
-Liberty arcs, each corner                1,870 (627 clock to output, 629 setup,
+Liberty arcs, each corner                1,854 (611 clock to output, 629 setup,
                                          610 hold, 4 clock-tree paths)
 =======================================  ========================================
 
@@ -112,7 +114,7 @@ Each port delay counts from the clock pin of one register of its clock, named in
 ``-clock CLOCK -reference_pin [get_pins ...]``. That pin is the register clock pin whose arrival is
 nearest the mean arrival of the clock at SS, TT and FF together, so the budgets hold at every
 corner. A single delay number per port could not, because the mean insertion delay of ``clk_core``
-differs by about 180 ps between SS and FF (see Results). The pin is taken from each revision's own
+differs by about 120 ps between SS and FF (see Results). The pin is taken from each revision's own
 routed database, and the two revisions can name different pins.
 
 ======  ====================================================  ==============================================
@@ -322,36 +324,35 @@ activity                     The power figure uses the bench's workload run, whi
 Results
 -------
 
-Release 1.0 is commit 32fc53f. The figures below are from ``make signoff
-SIGNOFF_RUN_ARGS=--record`` at that commit in a fresh clone, whose build folder held earlier
-results that every stage found up to date by the content of its inputs, and from the project's own
-checks in the same run; they are in ``runs/signoff.csv``. The base is signed off (SIGNOFF PASS, 28
-checks passed, all 10 own checks pass). The revision is not: sign-off gives SIGNOFF OPEN, with every
-check passed but ``equiv``, which leaves 4 registers of the key banks' CRC hash undecided because
-its SAT runs stop at a fixed conflict limit, a ``tool:`` row in ``signoff/pending``. The project's
-own next-state proof (``make check-register-equiv``) proves those four equal, and all 11 own checks
-of the revision pass. The revision's setup margin comes from 5 threshold-voltage swaps made on its
-routed database after its repair, with no wire changed.
+Release 1.1 is commit 5b634f9. The figures below are from ``make signoff
+SIGNOFF_RUN_ARGS=--record`` at that commit in a fresh clone with an empty build folder, and from
+the project's own checks in the same run; they are in ``runs/signoff.csv``. The base is signed off
+(SIGNOFF PASS, 27 checks passed, all 11 own checks pass). The revision is not: sign-off gives
+SIGNOFF OPEN, with every check passed but ``equiv``, which leaves 4 registers of the key banks' CRC
+hash undecided because its SAT runs stop at a fixed conflict limit, a ``tool:`` row in
+``signoff/pending``. The project's own next-state proof (``make check-register-equiv``) proves
+those four equal, and all 12 own checks of the revision pass. The revision's setup margin comes
+from 8 threshold-voltage swaps made on its routed database after its repair, with no wire changed.
 
 =====================================  ============================================  ============================================
 Figure                                 Base ``mre_engine``                           Revision ``mre_engine_eco``
 =====================================  ============================================  ============================================
 verdict                                SIGNOFF PASS                                  SIGNOFF OPEN (``equiv``, ``tool:`` row)
-setup WNS, ``func``, SS                +0.3 ps                                       +12.5 ps
-hold WNS, ``func``, SS, TT and FF      +18.3, +14.4 and +7.9 ps                      +18.3, +14.4 and +8.4 ps
-setup WNS, ``shift``, SS               +107.6 ps                                     +104.6 ps
-hold WNS, ``shift``, SS, TT and FF     +10.1, +10.1 and +4.0 ps                      +8.9, +9.7 and +7.2 ps
-clock insertion delay, ``clk_core``    mean 457.1 ps at SS, 275.2 ps at FF           mean 458.5 ps at SS, 276.1 ps at FF
-clock insertion delay, ``clk_ctrl``    mean 470.6 ps at SS                           mean 472.2 ps at SS
-clock-pin slew at TT                   48.4 ps (limit 60 ps)                         52.2 ps
-port-register skew, ``clk_core``, SS   37.3 ps (limit 47.2 ps)                       37.3 ps
-cell count and SLVT share              69,695 cells, 4.09% SLVT                      69,939 cells, 4.11% SLVT
-utilization of the L                   45.9% at the start, 48.7% at the end          45.9% at the start, 48.7% at the end
+setup WNS, ``func``, SS                +14.7 ps                                      +15.5 ps
+hold WNS, ``func``, SS, TT and FF      +22.7, +19.7 and +9.2 ps                      +19.2, +18.7 and +12.0 ps
+setup WNS, ``shift``, SS               +149.6 ps                                     +145.5 ps
+hold WNS, ``shift``, SS, TT and FF     +18.5, +19.7 and +6.7 ps                      +13.6, +20.7 and +12.0 ps
+clock insertion delay, ``clk_core``    mean 353.4 ps at SS, 231.3 ps at FF           mean 353.0 ps at SS, 230.9 ps at FF
+clock-pin slew at TT                   45.1 ps (limit 60 ps)                         57.4 ps
+port-register skew, ``clk_core``, SS   20.4 ps (limit 47.2 ps)                       20.2 ps
+cell count and SLVT share              67,111 cells, 3.45% SLVT                      67,366 cells, 3.48% SLVT
+utilization of the L                   45.9% at the start, 48.2% at the end          45.9% at the start, 48.2% at the end
+power, and outside the SRAMs           26.76 mW, 7.473 mW                            26.79 mW, 7.506 mW
 throughput and latency (bench)         530.2 Mpps, 13 cycles                         530.2 Mpps, 13 cycles
-DRC, LVS, IR drop                      pass, pass, 0.80%                             pass, pass, 0.80%
+DRC, LVS, IR drop                      pass, pass, 0.87%                             pass, pass, 0.87%
 =====================================  ============================================  ============================================
 
-``signoff run --release`` on the base, on the same databases after the release run, passed the
-release bars (29 checks passed, figures equal to ``runs/signoff.csv``). Not run: ``signoff run
---release`` on the revision, since a row is pending, and any timing of the
-block inside the chip (the block is one flat level with no hierarchy of its own to time).
+Not run: ``signoff run --release`` on either revision after the release run, and any timing of the
+block inside the chip (the block is one flat level with no hierarchy of its own to time). Release
+1.0 (commit 32fc53f) had a mean ``clk_core`` insertion of 457.1 ps at SS and 275.2 ps at FF, and
++0.3 ps of setup on the base.

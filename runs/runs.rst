@@ -52,6 +52,9 @@ hold_trial_eco     e594ea5 + eco/    sign-off   +13.8   0     +11.7   n/a       
 release_run_base   e594ea5           sign-off   +4.1    0     +8.6    0         0      9,952       `release_run_1_1`_
 release_run_eco    e594ea5 + eco/    sign-off   +3.2    0     +11.5   n/a       0      9,979       `release_run_1_1`_
 eco_load_buffer    e594ea5 + eco/    sign-off   +14.4   0     +11.4   n/a       0      9,980       `release_run_1_1`_
+tree_gates_pins    e594ea5           glob. rt.  +10.7   0     +18.0   0         n/a    n/m         `release_run_1_1_second`_
+release2_base      e594ea5           sign-off   +14.7   0     +6.7    0         0      9,920       `release_run_1_1_second`_
+release2_eco       e594ea5 + eco/    sign-off   +15.5   0     +12.0   n/a       0      9,948       `release_run_1_1_second`_
 =================  ================  =========  ======  ====  ======  ========  =====  ==========  ================
 
 .. _place_trial: place_trial.rst
@@ -67,3 +70,4 @@ eco_load_buffer    e594ea5 + eco/    sign-off   +14.4   0     +11.4   n/a       
 .. _hold_repair: hold_repair.rst
 .. _clock_power: clock_power.rst
 .. _release_run_1_1: release_run_1_1.rst
+.. _release_run_1_1_second: release_run_1_1_second.rst
