@@ -21,9 +21,9 @@ orange, and the control clock is blue. The notch is hatched.
 
 ## Release 1.1
 
-Release 1.1 is commit 5b634f9. It lowers the block's power by 16% outside the SRAMs in both
-revisions and keeps every target and margin of release 1.0, with the RTL unchanged since commit
-e594ea5. The flow builds a clock tree of its own design (specification, section Clocks) whose
+Release 1.1 is commit 5b634f9, and its run record and figures landed in the commit after it. It
+lowers the block's power by 16% outside the SRAMs in both revisions and keeps every target and
+margin of release 1.0, with the RTL unchanged since commit e594ea5. The flow builds a clock tree of its own design (specification, section Clocks) whose
 balancing chains sit behind the clock gates, with each macro clock gate beside its macro's clock
 pin, and its repair stage repairs hold by delay stages at each endpoint's own pin. The revision's
 first step puts the loads that it adds to one base net behind a buffer of its own.
@@ -72,10 +72,10 @@ workload; insertion and macro leads are `make check-clock-lead`; hold buffers an
 What is closed in 1.1: the power goal in both revisions (a goal of `signoff/mre_engine.toml` and
 `signoff/mre_engine_eco.toml`, with 1.0's figures beside it), every bar of 1.0, the macro clock
 lead, the stand-alone hand-off SDC files, and a release procedure that fits one session. What is
-open: the revision's `equiv` row above, and the insertion aim, 353.4 ps at SS against 330 ps after
-the attempts of the tree-design, clock-power and hold-repair records, each with its record (best
-routed figure 347.0 ps, in the hold-repair trial); the rest is the depth of five buffers from the
-clock pin to the gates and one after them on a block 311 by 259 um.
+open: the revision's `equiv` row above, and the insertion aim, 353.4 ps at SS against 330 ps. Three
+attempts, each in its record (tree design, clock power, hold repair), took it from 457.1 ps to
+347.0 to 360.1 ps routed. What remains is five buffer levels from the clock pin to the clock
+gates and one after them, across a block of 311 by 259 um.
 
 ## Release 1.0
 
