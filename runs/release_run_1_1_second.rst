@@ -251,6 +251,9 @@ What failed or was not checked
 - The shift session of the repair stage takes endpoints outside the functional session's 100 ps
   window at 100 ps, and left one endpoint (``u_ctrl_regs.cmd_wdata[111]``) at 1.5 ps there; sign-off
   read it at +6.7 ps, which holds the bar of +4.0 ps by 2.7 ps.
-- ``signoff run --release`` was not run on either revision after this run.
+- ``signoff run signoff/mre_engine.toml --release -j 4``, run after this run in its clone with an
+  output folder of its own, passed: ``SIGNOFF PASS mre_engine: 28 passed``, with ``record`` 19 of 19
+  items passed against the csv that this run wrote. It was not run on the revision, since a row
+  is pending.
 - The tree stage of the change was also run alone on a copy of the first run's placement, with a
   global route at 4 threads; nothing else of that trial was run, and its database was not kept.

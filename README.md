@@ -43,6 +43,9 @@ folder on 8 threads, took 4 h 05 min, of which the base's detailed routing 44 mi
   next states equal with a limit of 1,000,000 and fails on an XOR swapped for an XNOR and on a
   missing register. It proves the D-pin next state only, of flat netlists with no asynchronous set
   or clear.
+- `signoff run signoff/mre_engine.toml --release`, run after the release run on the same base
+  databases, passed the release bars: SIGNOFF PASS, 28 passed, its figures equal to
+  `runs/signoff.csv` (19 of 19). It was not run on the revision, since a row is pending.
 - `make handoff` wrote the views of both revisions, and `make check-handoff-sdc` read their
   stand-alone SDC files into plain OpenSTA sessions at SS, TT and FF and gave the sign-off run's
   worst slacks within 1.2 ps.
