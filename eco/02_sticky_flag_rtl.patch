@@ -95,7 +95,7 @@
    logic       fire;
 --- a/rtl/mre_engine.sv
 +++ b/rtl/mre_engine.sv
-@@ -228,7 +228,9 @@
+@@ -230,7 +230,9 @@
      .increments  (increments),
      .time_base   (time_base),
      .out_fire    (out_fire),

@@ -173,7 +173,9 @@ module mre_engine #(
   );
 
   // control port and core registers
-  mre_ctrl_port u_ctrl_port (
+  mre_ctrl_port #(
+    .CAM_DEPTH (CAM_DEPTH)
+  ) u_ctrl_port (
     .clk             (clk_ctrl),
     .reset           (ctrl_reset),
     .core_reset_ctrl (core_reset_ctrl),

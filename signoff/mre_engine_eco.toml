@@ -62,7 +62,6 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# The tester drives the resets in shift mode, where the synchronizers are bypassed.
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"

@@ -20,8 +20,9 @@ estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
-# Nothing after this step sees shift mode, so the margin is twice the flow's. On the first full
-# pass, functional hold lost 17 ps from global route to sign-off extraction.
+# A first repair on placement estimates, with a margin of 10 ps, below the functional repairs'
+# HOLD_SLACK_MARGIN (flow/config.mk): global route repairs functional hold alone, and the repair
+# stage repairs shift hold again on the routed extraction, to MRE_HOLD_SHIFT_TARGET.
 report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin 10 -verbose
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
