@@ -29,6 +29,7 @@ ci:
 	$(MAKE) eco-sources
 	signoff run signoff/mre_engine_eco.toml --only lock,design,bench
 	$(MAKE) check-reset-x check-reset-x-bad check-merge-spef check-signoff-verdict-bad
+	$(MAKE) check-cam-depth check-cam-depth-bad
 	$(MAKE) check-floorplan check-floorplan-catches early
 
 # Each stage is redone when the content of its inputs changes, whatever the file dates say.

@@ -1,6 +1,6 @@
 --- a/tb/mre_engine_tb.sv
 +++ b/tb/mre_engine_tb.sv
-@@ -1116,9 +1116,14 @@
+@@ -1115,9 +1115,14 @@
      bit burst_open;
      header_record_t header;
  
@@ -16,7 +16,7 @@
        fail($sformatf("case file %s missing", path));
        return;
      end
-@@ -1145,7 +1150,7 @@
+@@ -1144,7 +1149,7 @@
      end
      if (inputs != outputs)
        fail($sformatf("case %s has %0d headers in and %0d out", name, inputs, outputs));

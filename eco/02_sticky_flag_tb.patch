@@ -1,6 +1,6 @@
 --- a/tb/mre_engine_tb.sv
 +++ b/tb/mre_engine_tb.sv
-@@ -22,6 +22,7 @@
+@@ -24,6 +24,7 @@
    localparam logic [15:0] REG_INCREMENT = 16'h0040;
    localparam logic [15:0] REG_RECEIVED = 16'h0060;
    localparam logic [15:0] REG_TIME_BASE = 16'h0070;
@@ -8,7 +8,7 @@
    localparam logic [15:0] REG_RELAY = 16'h0100;
    localparam int RELAY_SLOTS = 16;
    localparam logic [31:0] IDENTITY = 32'h4D52_4531;
-@@ -43,6 +44,7 @@
+@@ -45,6 +46,7 @@
    localparam int RESET_CYCLES = 6;
    localparam int INIT_CYCLES = 512;
    localparam int QUEUE_DEPTH = 8;
@@ -16,7 +16,7 @@
  
    // allowances where the interface gives no figure
    localparam int ACK_RELEASE_CYCLES = 16;
-@@ -113,6 +115,7 @@
+@@ -115,6 +117,7 @@
      int access_serial;
      bit timed;
      int tables_mark;
@@ -24,7 +24,7 @@
    } header_record_t;
  
    typedef struct {
-@@ -121,6 +124,8 @@
+@@ -123,6 +126,8 @@
      bit core_straddle;
      bit ctrl_disturbed;
      bit abandoned;
@@ -33,7 +33,7 @@
    } access_result_t;
  
    // run settings
-@@ -281,6 +286,15 @@
+@@ -280,6 +285,15 @@
    longint outputs_total;
    longint outputs_verdict [3];
  
@@ -49,7 +49,7 @@
    function automatic int row_key(int table_number, int index);
      if (table_number == TABLE_CONTEXT || table_number == TABLE_STATS)
        return table_number * 1024 + (index & 1023);
-@@ -336,6 +350,10 @@
+@@ -335,6 +349,10 @@
      outputs_total = 0;
      for (int verdict = 0; verdict < 3; verdict++)
        outputs_verdict[verdict] = 0;
@@ -60,7 +60,7 @@
    endfunction
  
    // header streams
-@@ -392,6 +410,51 @@
+@@ -391,6 +409,51 @@
      endcase
    endfunction
  
@@ -112,7 +112,7 @@
    function automatic void check_output(longint out_edge);
      header_record_t record;
      logic [63:0] want_user;
-@@ -441,6 +504,8 @@
+@@ -440,6 +503,8 @@
      outputs_total++;
      if (reason >= 4)
        stream_hits++;
@@ -121,7 +121,7 @@
      if (verdict < 3)
        outputs_verdict[verdict]++;
      if (out_ready_constant && record.timed && record.access_serial == core_access_serial && !core_access_active) begin
-@@ -512,6 +577,9 @@
+@@ -511,6 +576,9 @@
            record.reasons = (1 << 1) | (1 << 2);
            record.stream = -1;
          end
@@ -131,7 +131,7 @@
          in_queue.push_back(record);
          inputs_total++;
          headers_since_flush++;
-@@ -710,7 +778,7 @@
+@@ -709,7 +777,7 @@
        return KIND_LOCAL;
      if (word >= REG_STAGING && word <= REG_STAGING + 16'h1C)
        return KIND_LOCAL;
@@ -140,7 +140,7 @@
        return KIND_CORE;
      if (word >= REG_INCREMENT && word <= REG_TIME_BASE)
        return KIND_CORE;
-@@ -758,6 +826,15 @@
+@@ -757,6 +825,15 @@
          if (word == REG_COMMAND) begin
            value = command_value;
            known = command_known ? '1 : '0;
@@ -156,7 +156,7 @@
          end else if (word >= REG_INCREMENT && word < REG_RECEIVED) begin
            index = (word - REG_INCREMENT) / 4;
            value = increment_value[index];
-@@ -810,6 +887,9 @@
+@@ -809,6 +886,9 @@
          if (uncertain)
            staging_known &= ~table_mask(table_number);
        end
@@ -166,7 +166,7 @@
      end else if (word >= REG_INCREMENT && word < REG_RECEIVED) begin
        index = (word - REG_INCREMENT) / 4;
        increment_value[index] = data;
-@@ -860,6 +940,8 @@
+@@ -859,6 +939,8 @@
      longint start;
      int waited;
      int bound;
@@ -175,7 +175,7 @@
      result = '{default: 0};
      kind = register_kind(address);
      if (!aligned)
-@@ -885,6 +967,8 @@
+@@ -884,6 +966,8 @@
      start_core_resets = core_reset_count;
      start_ready = core_ready_known && rst_core_n;
      arrived_in_reset = core_in_reset_window(rise_time);
@@ -184,7 +184,7 @@
      if (kind != KIND_LOCAL) begin
        core_access_serial++;
        core_access_active = 1'b1;
-@@ -907,6 +991,8 @@
+@@ -906,6 +990,8 @@
        end
      end
      result.read_data = ctrl_rdata_seen;
@@ -193,7 +193,7 @@
      result.ctrl_disturbed = ctrl_reset_count != start_ctrl_resets;
      result.core_straddle = core_reset_count != start_core_resets && !arrived_in_reset;
      if (arrived_in_reset && core_reset_count != start_core_resets)
-@@ -927,6 +1013,7 @@
+@@ -926,6 +1012,7 @@
      ctrl_read_open = 1'b0;
      if (kind != KIND_LOCAL)
        core_access_active = 1'b0;
@@ -201,7 +201,7 @@
      if (result.abandoned) begin
        note_access(write, address, data, 1'b1);
        return;
-@@ -957,6 +1044,10 @@
+@@ -956,6 +1043,10 @@
                         address));
      end
  
@@ -212,7 +212,7 @@
      // read value
      if (!write && !result.core_straddle) begin
        if ((result.read_data & want_known) !== (want_value & want_known))
-@@ -2033,6 +2124,331 @@
+@@ -2035,6 +2126,331 @@
      check_counters();
    endtask
  
@@ -544,7 +544,7 @@
    // test selection
  
    task automatic play_cases();
-@@ -2160,6 +2576,9 @@
+@@ -2161,6 +2577,9 @@
      case_running = 1'b0;
      command_count = 0;
      reset_released = 1'b0;
@@ -554,7 +554,7 @@
      clear_core_shadows();
  
      if (!$value$plusargs("test=%s", test_name))
-@@ -2223,6 +2642,8 @@
+@@ -2225,6 +2644,8 @@
        end
        "resets":
          resets_test();

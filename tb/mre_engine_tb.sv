@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module mre_engine_tb;
+module mre_engine_tb #(
+  parameter int CAM_DEPTH = 4
+);
 
   // case file records
   localparam int CASE_WORDS = 16384;
@@ -137,9 +139,6 @@ module mre_engine_tb;
   real ctrl_sample_ns;
   int watchdog_us;
   int error_count;
-
-  // from the configuration register, 0 until the first read
-  int cam_depth;
 
   function automatic int unsigned random_word();
     random_state = random_state ^ (random_state << 13);
@@ -716,7 +715,7 @@ module mre_engine_tb;
       return KIND_CORE;
     if (word >= REG_RELAY) begin
       entry = (word - REG_RELAY) / 32;
-      if (entry < cam_depth && word[4:0] <= 5'h10)
+      if (entry < CAM_DEPTH && word[4:0] <= 5'h10)
         return KIND_CORE;
     end
     return KIND_UNLISTED;
@@ -744,8 +743,8 @@ module mre_engine_tb;
         if (word == REG_IDENTITY)
           value = IDENTITY;
         else if (word == REG_CONFIG) begin
-          value = 32'(cam_depth);
-          known = cam_depth == 0 ? '0 : 32'h1F;
+          value = 32'(CAM_DEPTH);
+          known = 32'h1F;
         end else if (word == REG_STATUS) begin
           known = '0;
         end else begin
@@ -1256,7 +1255,10 @@ module mre_engine_tb;
       fail($sformatf("CAM depth %0d outside 4 to %0d", value[4:0], RELAY_SLOTS));
       finish_run();
     end
-    cam_depth = value[4:0];
+    if (value[4:0] != CAM_DEPTH) begin
+      fail($sformatf("CAM depth %0d, built with %0d", value[4:0], CAM_DEPTH));
+      finish_run();
+    end
     wait_core_ready("start");
   endtask
 
@@ -1662,7 +1664,7 @@ module mre_engine_tb;
     host_read(REG_COMMAND, value);
 
     // the last relay entry and increment 7, restored afterwards
-    entry = cam_depth - 1;
+    entry = CAM_DEPTH - 1;
     for (int word = 0; word < 5; word++)
       saved[word] = relay_value[entry][word];
     saved[5] = increment_value[7];
@@ -1672,7 +1674,7 @@ module mre_engine_tb;
       host_read(REG_RELAY + 16'(32 * entry + 4 * word), value);
 
     // slots from the depth up read 0 after a write
-    for (int missing = cam_depth; missing < RELAY_SLOTS; missing++)
+    for (int missing = CAM_DEPTH; missing < RELAY_SLOTS; missing++)
       for (int word = 0; word < 5; word++) begin
         host_write(REG_RELAY + 16'(32 * missing + 4 * word), random_word() | 32'h1);
         host_read(REG_RELAY + 16'(32 * missing + 4 * word), value);
@@ -1957,7 +1959,7 @@ module mre_engine_tb;
   task automatic full_zero_check();
     logic [31:0] value;
     check_counters();
-    for (int entry = 0; entry < cam_depth; entry++)
+    for (int entry = 0; entry < CAM_DEPTH; entry++)
       for (int word = 0; word < 5; word++)
         host_read(REG_RELAY + 16'(32 * entry + 4 * word), value);
     for (int code = 0; code < 8; code++)
@@ -2082,7 +2084,6 @@ module mre_engine_tb;
     core_edge = 0;
     ctrl_edge = 0;
     error_count = 0;
-    cam_depth = 0;
     core_reset_count = 0;
     ctrl_reset_count = 0;
     core_fall_edge = 0;
@@ -2178,7 +2179,8 @@ module mre_engine_tb;
     core_sample_ns = $rtoi(core_period_ns * 600.0 + 0.5) / 1000.0;
     ctrl_drive_ns = 0.8;
     ctrl_sample_ns = 2.4;
-    $display("test %s, case %s, seed %0d, clk_core %0.3f ns", test_name, case_names, seed, core_period_ns);
+    $display("test %s, case %s, seed %0d, clk_core %0.3f ns, CAM depth %0d", test_name, case_names, seed, core_period_ns,
+             CAM_DEPTH);
 
     fork
       run_core_clock();
