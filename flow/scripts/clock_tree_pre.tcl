@@ -1,4 +1,5 @@
-# The platform takes clock wires at 51 ohm/um. The tree is routed on M5, which has 19.
+# The platform takes clock wires at 51 ohm/um. The router gives clock nets M4 to M7, and M5, with
+# 19, stands for them in the estimates.
 set_wire_rc -clock -layer M5
 
 set ::block [ord::get_db_block]
