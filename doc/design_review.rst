@@ -65,7 +65,8 @@ balancing chains had been moved behind the gates.
      - high
      - The staging words, command and result registers hold data without reset. The core copies
        the access when the synchronized request rises. ``rst_core_n`` enters the control domain
-       through its own synchronizer, which holds ``ctrl_ack`` low.
+       through its own synchronizer, which keeps core accesses waiting and blocks the capture of a
+       core acknowledge while the core is in reset.
      - resets run (control reset with a command pending under full traffic, core reset during a
        statistics read, both at minimum length and in each cycle of the transfer)
    * - R7

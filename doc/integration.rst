@@ -187,8 +187,8 @@ interrupt output and the host polls the register. Both are specified in the inte
 Size
 ----
 
-The outline is fixed by the floorplan and is the same in both revisions. The figures below are
-read from the routed database of the third full pass.
+The outline is fixed by the floorplan and is the same in both revisions. The measured outline
+below is read from the routed database of release 1.1, and the cell counts are given under Results.
 
 ==================  ===================================================  ============================
 Item                Estimate before the first synthesis                  Measured
@@ -200,7 +200,7 @@ core box            303.8 um by 253.1 um                                 306.72 
 notch               0.4 W by 0.45 H at the northeast corner              from (186.624, 142.56) to the
                     (121.5 um by 113.9 um)                               northeast corner, 124.416 um
                                                                          by 116.64 um
-cells               about 50,000                                         69,588 before fill
+cells               about 50,000                                         see Results
 macros              eleven, 21,003 um\ :sup:`2`                          \
 ==================  ===================================================  ============================
 
@@ -241,8 +241,8 @@ Port               Functional mode               Note
 =================  ============================  ============================================
 
 Each clock port takes its clock directly, with no divided clock at the boundary. In ``shift`` both
-ports carry the tester's 100 MHz clock. The block's clock insertion delays are in its Liberty model
-and are to be measured.
+ports carry the tester's 100 MHz clock. The block's clock insertion delays are in its Liberty
+model.
 
 The two resets are active low, asynchronous and independent. They need no order and may overlap in
 any way. Their minimum length and the cycle counts of their effect are given in the interface
@@ -279,9 +279,25 @@ domain, and chain 15 holds the control domain followed by core flip-flops behind
 Every chain inverts at each flip-flop, because the kit's scan flip-flops have only a QN output, so
 the pattern tools must use the chain's polarity from its length. In the base, chains hold 731 or
 732 flip-flops, and chain 15 has the lockup latch as well. The revision's 12 new flip-flops join the
-existing chains nearest them, which then hold 731 to 743, and the shift simulation passes on all 16
-chains of the revision's final netlist. The first two stages of each of the three reset synchronizers are not scanned. The SRAMs
-are held idle while shifting, and the block has no memory test logic of its own.
+existing chains nearest them, which then hold 731 to 739, and the shift simulation passes on all 16
+chains of the revision's final netlist. The SRAMs are held idle while shifting, and the block has
+no memory test logic of its own.
+
+The synchronizer flip-flops below are on no chain, in both revisions. The first two stages of each
+reset synchronizer are plain flip-flops with an asynchronous clear. The other 12 are scan
+flip-flops whose scan input is connected to their own D input, so no chain controls or observes
+them.
+
+==============================  ============  =================================  ======================
+Instance                        Clock         Scan flip-flops off the chains     Plain flip-flops
+==============================  ============  =================================  ======================
+``u_core_reset_sync``           ``clk_core``  ``assert_stage[1:0]``              ``release_stage[1:0]``
+``u_ctrl_reset_sync``           ``clk_ctrl``  ``assert_stage[1:0]``              ``release_stage[1:0]``
+``u_core_reset_ctrl_sync``      ``clk_ctrl``  ``assert_stage[1:0]``              ``release_stage[1:0]``
+``u_ctrl_regs.u_request_sync``  ``clk_core``  ``first_stage``, ``second_stage``  \
+``u_ctrl_port.u_ready_sync``    ``clk_ctrl``  ``first_stage``, ``second_stage``  \
+``u_ctrl_port.u_xack_sync``     ``clk_ctrl``  ``first_stage``, ``second_stage``  \
+==============================  ============  =================================  ======================
 
 Power
 -----
@@ -291,15 +307,8 @@ block's static IR-drop limit of 3% per rail is measured from those pins, so the 
 grid down to the pins adds to it and must come out of the chip's own budget. Signals use M1 to M7
 only, and M8 and M9 carry the block's power grid.
 
-The figures below are from the release run (``make signoff`` at commit 32fc53f, see Results).
-
-================================  =============================  =============================
-Figure                            Base                           Revision
-================================  =============================  =============================
-power, workload activity, TT      28.2 mW (estimate, see below)  28.2 mW (estimate)
-static IR drop, VDD               0.80% (5.6 mV)                 0.80% (5.6 mV)
-static IR drop, VSS               0.76% (5.4 mV)                 0.76% (5.4 mV)
-================================  =============================  =============================
+The power on the workload and the static IR drop of both revisions are given under Results. Both
+are estimates, because they rest on the SRAM power estimate (see Estimates).
 
 Estimates
 ---------
@@ -347,9 +356,9 @@ clock-pin slew at TT                   45.1 ps (limit 60 ps)                    
 port-register skew, ``clk_core``, SS   20.4 ps (limit 47.2 ps)                       20.2 ps
 cell count and SLVT share              67,111 cells, 3.45% SLVT                      67,366 cells, 3.48% SLVT
 utilization of the L                   45.9% at the start, 48.2% at the end          45.9% at the start, 48.2% at the end
-power, and outside the SRAMs           26.76 mW, 7.473 mW                            26.79 mW, 7.506 mW
+power, and outside the SRAMs           26.76 mW (estimate), 7.473 mW                 26.79 mW (estimate), 7.506 mW
 throughput and latency (bench)         530.2 Mpps, 13 cycles                         530.2 Mpps, 13 cycles
-DRC, LVS, IR drop                      pass, pass, 0.87%                             pass, pass, 0.87%
+DRC, LVS, IR drop                      pass, pass, 0.87% (estimate)                  pass, pass, 0.87% (estimate)
 =====================================  ============================================  ============================================
 
 ``signoff run --release`` on the base, on the same databases after the release run, passed the

@@ -105,8 +105,8 @@ Parsing
 A header is parsed when all of these hold, and otherwise takes ``NOT_PARSED``:
 
 - IPv4: byte 0 is 0x45 to 0x4B (version 4, IHL 5 to 11), byte 9 (protocol) is 17, and the fragment
-  field (bytes 6 and 7 with the DF bit masked, ``& 0x3FFF``) is zero. The UDP header starts at byte
-  ``4 * IHL``.
+  field (bytes 6 and 7 with the reserved and DF bits masked, ``& 0x3FFF``) is zero. The UDP header
+  starts at byte ``4 * IHL``.
 - IPv6: bits ``[7:4]`` of byte 0 are 6 and byte 6 (next header) is 17. The UDP header starts at
   byte 40. Any extension header makes byte 6 differ from 17.
 - The RTP header follows the UDP header, and bits ``[7:6]`` of its first byte (version) are 2.
@@ -203,9 +203,9 @@ Rewriting
 ---------
 
 A forwarded header leaves with its source address set to the relay-address entry that the egress
-relay index names, its destination address set to the address-table row that the peer address
-pointer names, its UDP source port set to the egress relay port, and its UDP destination port set to
-the peer port. Every other byte is unchanged, TTL and hop limit included.
+relay index names, whatever the entry's valid bit, its destination address set to the address-table
+row that the peer address pointer names, its UDP source port set to the egress relay port, and its
+UDP destination port set to the peer port. Every other byte is unchanged, TTL and hop limit included.
 
 Checksums are updated incrementally per RFC 1624, equation 3. With ``fold(x)`` repeating
 ``x = (x & 0xFFFF) + (x >> 16)`` until ``x < 0x10000``, the new checksum is::
@@ -234,7 +234,7 @@ Bits           Field
 ``64:48``      bad sequence number (17 bits)
 ``66:65``      probation
 ``67``         seen (0: no packet of this stream has been counted yet)
-``95:68``      reserved, written as 0 by the engine
+``95:68``      reserved, written as 0 by every header that updates the row
 ``127:96``     received count
 ``159:128``    last transit
 ``191:160``    last RTP timestamp
@@ -246,17 +246,17 @@ All arithmetic is modulo 2 to the field width. A header takes part in the statis
 lookup hits. Its row is then updated as follows, in this order, and written back:
 
 1. Punted headers (reasons 5 and 7) leave the row unchanged.
-2. Headers with reason 4, 6 or 8 add one to the drop count and change nothing else.
+2. Headers with reason 4, 6 or 8 add one to the drop count and change no other field.
 3. Otherwise the header has passed the source and SSRC checks and runs the sequence check with its
    sequence number *q*, which follows RFC 3550, appendix A.1, with ``MIN_SEQUENTIAL`` 2,
    ``MAX_DROPOUT`` 3000 and ``MAX_MISORDER`` 100:
 
    - If ``seen`` is 0, the row is first set up as for a new source: ``seen`` = 1, base = *q*,
      highest = *q* - 1, bad = 0x10001, cycles = 0, received = 0, probation = 2.
-   - In probation: if *q* is highest + 1, probation falls by one and highest = *q*; if probation is
-     then 0, the row is restarted at *q* (base = highest = *q*, bad = 0x10001, cycles = 0,
-     received = 0), received becomes 1 and the packet is valid. Otherwise the packet is not valid,
-     and if *q* was not highest + 1, probation = 1 and highest = *q*.
+   - In probation: if *q* is (highest + 1) mod 65536, probation falls by one and highest = *q*; if
+     probation is then 0, the row is restarted at *q* (base = highest = *q*, bad = 0x10001,
+     cycles = 0, received = 0), received becomes 1 and the packet is valid. Otherwise the packet is
+     not valid, and if *q* was not (highest + 1) mod 65536, probation = 1 and highest = *q*.
    - Out of probation, with ``d = (q - highest) mod 65536``: if ``d < 3000``, cycles grows by one
      when *q* < highest, highest = *q*, and the packet is valid. If ``d <= 65436`` and *q* equals
      bad, the row is restarted at *q* and the packet is valid (a source restart). If ``d <= 65436``
@@ -344,8 +344,8 @@ Address        Access  Domain  Register
 ``0x0084``     \       \       ``0x0084`` to ``0x00FF`` reserved for revisions, read as 0
 ``0x0100``     RW      core    relay entry 0 address bits ``[31:0]``; ``+0x4``, ``+0x8``, ``+0xC``
                                bits ``[63:32]`` to ``[127:96]``; ``+0x10`` ``[0]`` valid,
-                               ``[1]`` IPv6. Entry *i* is at ``0x0100 + 0x20 * i``, for *i* below
-                               CAM_DEPTH.
+                               ``[1]`` IPv6, other bits read as 0. Entry *i* is at
+                               ``0x0100 + 0x20 * i``, for *i* below CAM_DEPTH.
 =============  ======  ======  =================================================================
 
 The global counters are 32 bits, wrap, and are cleared by a core reset. Each header counts once in
@@ -423,13 +423,16 @@ resource, the outcome is:
 - A header and a command on one row: in slot order. A header accepted before the command's slot
   sees the old row, and one accepted after sees the new one. A read returns the row after every
   earlier header.
-- A latch and a host write of the peer row: in slot order. A plain write replaces the latched peer
-  port, and a write with bit 5 set keeps it.
+- A latch and a host write of the peer row: in slot order. A write with bit 5 set keeps the latched
+  peer port. A plain write replaces a peer port that a latch of the peer wrote after the host read
+  the row, so after a plain write the host reads the peer row and, if the peer has latched, writes
+  the peer's remote port into the row again with another plain write.
 - Two ways with one key: bank 0 before bank 1, lower way first.
 - A relay-entry write and headers: a header accepted after the write's acknowledge sees the new
   entry. For headers already in the engine the order is free. An entry takes five writes, so the
-  host clears its valid bit first and sets it last, because headers can match and use an entry
-  between the writes.
+  host clears its valid bit first and sets it last, because headers can match an entry between the
+  writes. The valid bit guards only the lookup, so before it rewrites an entry the host disables
+  the streams whose egress relay index names it.
 - A media-clock increment write and headers: headers accepted after the acknowledge use the new
   increment from their arrival time on. For headers already in the engine the order is free.
 - A source-change clear and a cause in one core cycle: the flag stays set and takes the cause's
@@ -467,7 +470,9 @@ Control reset (``rst_ctrl_n``):
   ``rst_ctrl_n`` rises. A request held high across that time is then served.
 - The staging words and the table command keep their values, so that a command that the core is
   executing never sees them change. A core access that was outstanding when the reset fell is
-  executed at most once, and whether it was executed is free. The host repeats it.
+  executed at most once, and whether it was executed is free. The same is free for a cut local
+  write, for the command register's copy of a cut command write, and for the staging words of a
+  cut table read that executed. The host repeats a cut access.
 - In the revision the source-change flag and its index are core state and keep their values. A
   read cut off by the reset is repeated and returns them, changed only by causes that arrived in
   between. A clear cut off by the reset may or may not have executed, and the host reads the flag

@@ -89,9 +89,9 @@ holds the domain reset for at least two cycles, because the plain stages copy th
 stage for two edges.
 
 There are three instances: ``rst_core_n`` in the core domain, ``rst_ctrl_n`` in the control domain,
-and ``rst_core_n`` again in the control domain. The third one holds ``ctrl_ack`` low and blocks the
-capture of a core acknowledge while the core is in reset. In test mode each synchronizer output
-follows its port directly.
+and ``rst_core_n`` again in the control domain. The third one keeps core accesses waiting and
+blocks the capture of a core acknowledge while the core is in reset. In test mode each synchronizer
+output follows its port directly.
 
 Clock gates in reset
 ~~~~~~~~~~~~~~~~~~~~
@@ -403,12 +403,17 @@ Crossing timing
 The request and acknowledge levels, the core-ready flag and the core reset into the control domain
 enter ``mre_sync`` or ``mre_reset_sync`` stages. The held words (access, staging words, command and
 result) are copied by the other clock without a synchronizer, two synchronizer edges after the
-level that announces them. Every path from one clock to the other gets a datapath-only maximum
-delay of 943 ps, one core period. The reason is that the copy happens at least one core period
-after the launch, so a path within that delay is stable when copied. No path between the clocks is
-false, and no clock group is declared asynchronous. The reset ports reach only the asynchronous
-clears of the first two synchronizer stages, and those paths are false, because the stages that
-follow resynchronize the release.
+level that announces them. In ``func`` every path from one clock to the other, in both
+directions, gets a datapath-only maximum delay of 943 ps, one core period, and its hold check is
+false. The reason is that the copy happens at least one core period after the launch, so a path
+within that delay is stable when copied, and a hold check between asynchronous clocks has no
+meaning. No clock group is declared asynchronous.
+
+With ``test_mode`` at 0 the reset ports reach only the asynchronous clears of the first two
+synchronizer stages. In both modes the paths from the reset ports get the same datapath-only
+maximum delay of 943 ps, so that an assertion is seen within a core cycle, and their hold check is
+false. In ``func`` the stages that follow the clears resynchronize the release, and in ``shift``
+the tester holds both resets released while it shifts.
 
 Floorplan
 ---------
@@ -527,7 +532,9 @@ Clocks
 
 ``clk_core`` enters on the south edge below the centroid of the standard cells, which lies in the
 lower arm near the inner corner. ``clk_ctrl`` enters on the south edge beside the control port.
-Both trees are routed on M5 and above, and their buffers are LVT.
+The buffers of both trees are LVT. Before routing, the parasitics of the clock nets are estimated
+on M5. The flow sets no clock routing layers of its own, so the global router gives the clock nets
+the platform's clock layers, M4 to M7.
 
 The core tree is laid out by the project's own clock script, and the flow's tree builder is given
 the control tree only. Left to the builder, the core tree was 457 ps deep at the slow corner, nearly
@@ -660,7 +667,14 @@ Every chain is within 10% of the mean length. The control domain has only a few 
 flip-flops (staging words, command, port registers and handshake), while the header store alone
 puts 4,096 in the core, which is why chain 15 is filled up with core flip-flops. The lockup latch
 holds the control flip-flops' data for half a cycle, because the two clock trees differ in
-insertion delay even when both carry the tester's clock. The chain lengths are to be measured.
+insertion delay even when both carry the tester's clock. The chain lengths are given in the
+integration notes (section *Scan*).
+
+Twelve scan flip-flops join no chain: both stages of each of the three ``mre_sync`` instances and
+the two plain stages of each of the three ``mre_reset_sync`` instances. Each of them shifts its own
+D input, so that no chain passes through a synchronizer and the crossing check sees each stage
+feed only the next. No chain controls or observes them. Their instances are listed in the
+integration notes (section *Scan*).
 
 ASAP7 scan flip-flops have only a QN output, so each flip-flop inverts the chain. A bit shifted
 through *n* flip-flops arrives inverted when *n* is odd, and the shift simulation expects that.
@@ -673,34 +687,31 @@ Timing targets
 Timing is signed off at SS, 0.63 V, 100 C for setup and hold, and at FF, 0.77 V, 0 C for hold,
 each with 5% on-chip variation and with extracted parasitics.
 
-==========================  ================================================  ====================
-Target                      Value                                             Result
-==========================  ================================================  ====================
-``clk_core``                943 ps, setup uncertainty 30 ps, hold 8 ps        setup -10.2 ps,
-                                                                              hold -11.9 ps
-``clk_ctrl``                4.0 ns, setup uncertainty 120 ps, hold 8 ps       met
-shift clocks                10 ns, setup uncertainty 120 ps, hold 8 ps        hold -49.5 ps
-``hdr_in_*``                380 ps input and output delay, 533 ps left for     within ``clk_core``
+==========================  ================================================
+Target                      Value
+==========================  ================================================
+``clk_core``                943 ps, setup uncertainty 30 ps, hold 8 ps
+``clk_ctrl``                4.0 ns, setup uncertainty 120 ps, hold 8 ps
+shift clocks                10 ns, setup uncertainty 120 ps, hold 8 ps
+``hdr_in_*``                380 ps input and output delay, 533 ps left for
                             the path inside
-``hdr_out_*``               420 ps input and output delay, 493 ps left         within ``clk_core``
-``ctrl_*``                  2.0 ns input and output delay, 1,880 ps left       within ``clk_ctrl``
-``scan_*`` in ``shift``     2.0 ns input and output delay                     hold -49.5 ps
-port drivers and loads      ``BUFx4_ASAP7_75t_L``, 5 fF on the header ports,  held by the SDC
+``hdr_out_*``               420 ps input and output delay, 493 ps left
+``ctrl_*``                  2.0 ns input and output delay, 1,880 ps left
+``scan_*`` in ``shift``     2.0 ns input and output delay
+port drivers and loads      ``BUFx4_ASAP7_75t_L``, 5 fF on the header ports,
                             10 fF on control and test ports
-latency                     at most 14 cycles (``bench_latency_cycles``)      13
-throughput                  at least 530 Mpps (``bench_mpps``)                530.2
-SLVT cells                  at most 32% of cells, LVT unrestricted            4.54%
-utilization                 46% of the L within one point                     45.9%
-static IR drop              within 3% per rail                                0.86%
-routing layers              M1 to M7                                          M2 to M7
-cell count                  about 50,000                                      55,064 synthesized,
-                                                                              62,960 placed
-==========================  ================================================  ====================
+latency                     at most 14 cycles (``bench_latency_cycles``)
+throughput                  at least 530 Mpps (``bench_mpps``)
+SLVT cells                  at most 32% of cells, LVT unrestricted
+utilization                 46% of the L within one point
+static IR drop              within 3% per rail
+routing layers              M1 to M7
+cell count                  about 50,000
+==========================  ================================================
 
-Results are those of the first full pass, whose run record is in ``runs/``, and the design is
-not signed off. The port budgets have no slack of their own, so their paths count with their
-clock's result. For ``clk_ctrl``, "met" is the flow's own report on the final SPEF (setup
-+1,524 ps, hold +3.3 ps at the fast corner), since sign-off gives one figure for each mode.
+The base is signed off against these targets at its release, and the measured figures of both
+revisions are given in the README's Targets table. The port budgets have no slack of their own, so
+their paths are judged by the setup and hold slack of their clock.
 
 Every port except ``hdr_out_tready`` is registered at the edge with no logic between the pin and
 the flip-flop.
@@ -711,10 +722,9 @@ to time flat and no partition budget to check.
 RTL freeze
 ----------
 
-The RTL is frozen at commit e594ea5, the last commit that changed ``rtl/``. The first full pass
-to GDS and sign-off was built from it and called for no further change. A later change to the RTL
-needs a reason from a report, a review finding or a failing test, and is named in the run record
-that follows it. The two revisions in the next section are applied as patches to a copy, so the
+The RTL is frozen at commit 570e90c, the last commit that changed ``rtl/``. A later change to the
+RTL needs a reason from a report, a review finding or a failing test, and is named in the run
+record that follows it. The two revisions in the next section are applied as patches to a copy, so the
 frozen RTL keeps building the base database.
 
 Revisions
