@@ -134,8 +134,13 @@ Verilator, Icarus Verilog, KLayout and Python 3. The ASAP7 kit comes with the fl
 The test command is `make ci` (CI runs it through `.ci/run`, which installs the Debian packages it
 uses). It runs the reference model's tests, `signoff run signoff/mre_engine.toml --only
 lock,design,bench,coverage,mutants`, `signoff run signoff/mre_engine_eco.toml --only
-lock,design,bench` on the patched RTL, the flow through placement, the four-state reset check, the
-floorplan check and their bad cases, and `signoff run --early` on the placed database.
+lock,design,bench` on the patched RTL, the testbench at CAM depths 8 and 16 on both revisions
+(`make check-cam-depth`, whose bench compares the configuration register with the built depth),
+the flow through placement, the four-state reset check, the floorplan check and their bad cases,
+and `signoff run --early` on the placed database. The tests in `tests/cases/` are written for
+depth 4, so the runs at 8 and 16 use the bench's own traffic, which looks up relay entries 0 and 1
+only. There every entry reads 0 after a core reset, the last entry is written and read back, and
+the slots above the depth read 0 after a write, but no header looks up an entry from 4 up.
 
 The flow stages are `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make
 final`, and `make repair`, the clock, slew and timing repair on the routed database, whose result
@@ -172,7 +177,7 @@ check as PASS or FAIL. Only SIGNOFF PASS with every own check passing is signed 
 | `tb/` | the self-checking testbench and the SRAM simulation models |
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `flow/` | flow settings, constraints by mode, floorplan, pin order, power grid and scan scripts |
-| `scripts/`, `mk/` | the project's own checks (floorplan, four-state reset, SLVT share, scan shift, utilization, macro clock lead, room for the revision, revision cell counts, register next-state proof, hand-off SDC) and measurements (power estimate before routing, power breakdown, hold buffers by cause) |
+| `scripts/`, `mk/` | the project's own checks (CAM depth, floorplan, four-state reset, SLVT share, scan shift, utilization, macro clock lead, room for the revision, revision cell counts, register next-state proof, hand-off SDC) and measurements (power estimate before routing, power breakdown, hold buffers by cause) |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `eco/` | the two functional changes of `mre_engine_eco`, as patches to `rtl/` and `tb/` |
 | `doc/` | specification, interface, design review and integration notes |
