@@ -55,6 +55,7 @@ eco_load_buffer    e594ea5 + eco/    sign-off   +14.4   0     +11.4   n/a       
 tree_gates_pins    e594ea5           glob. rt.  +10.7   0     +18.0   0         n/a    n/m         `release_run_1_1_second`_
 release2_base      e594ea5           sign-off   +14.7   0     +6.7    0         0      9,920       `release_run_1_1_second`_
 release2_eco       e594ea5 + eco/    sign-off   +15.5   0     +12.0   n/a       0      9,948       `release_run_1_1_second`_
+release3_base      570e90c           sign-off   +14.7   0     +6.7    0         0      9,920       `release_run_1_2`_
 =================  ================  =========  ======  ====  ======  ========  =====  ==========  ================
 
 .. _place_trial: place_trial.rst
@@ -71,3 +72,4 @@ release2_eco       e594ea5 + eco/    sign-off   +15.5   0     +12.0   n/a       
 .. _clock_power: clock_power.rst
 .. _release_run_1_1: release_run_1_1.rst
 .. _release_run_1_1_second: release_run_1_1_second.rst
+.. _release_run_1_2: release_run_1_2.rst

@@ -12,12 +12,32 @@ which carries the two functional changes of the specification's Revisions sectio
 last transit kept for packets that repeat the stream's last RTP timestamp, and a sticky
 source-change flag on the control port) made as an ECO on the base's routed database.
 
-![routed layout of the base mre_engine at release 1.1](runs/images/release_run_1_1_second_layout.png)
+![routed layout of the base mre_engine at release 1.2](runs/images/release_run_1_2_layout.png)
 
-The picture shows the base at release 1.1 as routed. Placed cells are grey (darker where they are
+The picture shows the base at release 1.2 as routed. Placed cells are grey (darker where they are
 dense), and the eleven SRAM macros are dark, each labelled with its table and bank. The core clock
 trunk down to the clock gates and leaf buffers is red, the core clock branches below them are
 orange, and the control clock is blue. The notch is hatched.
+
+## Release 1.2
+
+Release 1.2 is commit e398720, and its run record and figures landed in the commits after it. The
+configuration register at `0x0004` now reads the built CAM depth, since the control port takes the
+top's `CAM_DEPTH` (commit 570e90c), and the testbench compares the register with the built depth,
+at depths 8 and 16 as well as 4 (`make check-cam-depth`). At depth 4 the logic is that of release
+1.1, and its synthesized netlist is the same byte for byte.
+
+`make signoff SIGNOFF_RUN_ARGS=--record` at that commit, in a fresh clone with an empty build
+folder on 8 threads, was still running when this section was written
+([release-run record](runs/release_run_1_2.rst)). Its base sign-off run has ended:
+
+- The base `mre_engine`: SIGNOFF PASS, 27 checks passed, with every figure the same as in release
+  1.1 (setup at SS +14.7 ps, hold at FF +9.2 ps in `func` and +6.7 ps in `shift`, 7.473 mW outside
+  the SRAMs). Its own checks run at the end of `make signoff` and had not run yet.
+- The revision `mre_engine_eco` was being built. Until its sign-off run ends, the figures of
+  release 1.1 stand for it.
+
+`signoff run --release` was not run on this release's databases.
 
 ## Release 1.1
 
