@@ -81,14 +81,14 @@ Each occupied layer, from the threshold-voltage layers to Pad, carries one obstr
 whole rectangle, and the notch is therefore obstructed on every layer. The chip floorplan must
 make room for the descriptor memory in the notch by its own means.
 
-``make handoff`` in the release run of 1.1 (commit 5b634f9) took 7 min 56 s for both revisions (3
-threads a session) and gave the following views. The counts are the same for both revisions; the
+``make handoff`` in the release run of 1.2 (commit e398720), on 3 threads a session, gave the
+following views for both revisions. The counts are the same for both revisions; the
 GDS sizes differ. The models have 16 clock-to-output arcs fewer than release 1.0's (627), as many
-as the ``scan_out`` ports, which have no arc in 1.1's models since they are held at 0 while
+as the ``scan_out`` ports, which have no arc in these models since they are held at 0 while
 ``test_mode`` is 0.
 
 =======================================  ========================================
-Item                                     both revisions, release 1.1
+Item                                     both revisions, release 1.2
 =======================================  ========================================
 GDS                                      101 MB (base), 102 MB (revision)
 LEF pins                                 1,261 signal pins (M4 and M6 on the west
@@ -188,7 +188,7 @@ Size
 ----
 
 The outline is fixed by the floorplan and is the same in both revisions. The measured outline
-below is read from the routed database of release 1.1, and the cell counts are given under Results.
+below is read from the routed database of release 1.2, and the cell counts are given under Results.
 
 ==================  ===================================================  ============================
 Item                Estimate before the first synthesis                  Measured
@@ -333,7 +333,7 @@ activity                     The power figure uses the bench's workload run, whi
 Results
 -------
 
-Release 1.1 is commit 5b634f9. The figures below are from ``make signoff
+Release 1.2 is commit e398720. The figures below are from ``make signoff
 SIGNOFF_RUN_ARGS=--record`` at that commit in a fresh clone with an empty build folder, and from
 the project's own checks in the same run; they are in ``runs/signoff.csv``. The base is signed off
 (SIGNOFF PASS, 27 checks passed, all 11 own checks pass). The revision is not: sign-off gives
@@ -361,8 +361,9 @@ throughput and latency (bench)         530.2 Mpps, 13 cycles                    
 DRC, LVS, IR drop                      pass, pass, 0.87% (estimate)                  pass, pass, 0.87% (estimate)
 =====================================  ============================================  ============================================
 
-``signoff run --release`` on the base, on the same databases after the release run, passed the
-release bars (28 checks passed, figures equal to ``runs/signoff.csv``). Not run: ``signoff run
---release`` on the revision, since a row is pending, and any timing of the block inside the chip (the block is one flat level with no hierarchy of its own to time). Release
+``signoff run --release`` on the base passed the release bars on the databases of release 1.1,
+whose figures are the same (28 checks passed, figures equal to ``runs/signoff.csv``). Not run:
+``signoff run --release`` on the databases of release 1.2, and on the revision, since a row is
+pending, and any timing of the block inside the chip (the block is one flat level with no hierarchy of its own to time). Release
 1.0 (commit 32fc53f) had a mean ``clk_core`` insertion of 457.1 ps at SS and 275.2 ps at FF, and
 +0.3 ps of setup on the base.

@@ -56,6 +56,7 @@ tree_gates_pins    e594ea5           glob. rt.  +10.7   0     +18.0   0         
 release2_base      e594ea5           sign-off   +14.7   0     +6.7    0         0      9,920       `release_run_1_1_second`_
 release2_eco       e594ea5 + eco/    sign-off   +15.5   0     +12.0   n/a       0      9,948       `release_run_1_1_second`_
 release3_base      570e90c           sign-off   +14.7   0     +6.7    0         0      9,920       `release_run_1_2`_
+release3_eco       570e90c + eco/    sign-off   +15.5   0     +12.0   n/a       0      9,948       `release_run_1_2`_
 =================  ================  =========  ======  ====  ======  ========  =====  ==========  ================
 
 .. _place_trial: place_trial.rst

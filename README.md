@@ -28,14 +28,17 @@ at depths 8 and 16 as well as 4 (`make check-cam-depth`). At depth 4 the logic i
 1.1, and its synthesized netlist is the same byte for byte.
 
 `make signoff SIGNOFF_RUN_ARGS=--record` at that commit, in a fresh clone with an empty build
-folder on 8 threads, was still running when this section was written
-([release-run record](runs/release_run_1_2.rst)). Its base sign-off run has ended:
+folder on 8 threads, took 5 h 49 min on this machine, whose router needed about 30% more CPU time
+than in the run of 1.1 ([release-run record](runs/release_run_1_2.rst)). It wrote the same
+`runs/signoff.csv` as release 1.1, and every figure of the tables below came out the same:
 
-- The base `mre_engine`: SIGNOFF PASS, 27 checks passed, with every figure the same as in release
-  1.1 (setup at SS +14.7 ps, hold at FF +9.2 ps in `func` and +6.7 ps in `shift`, 7.473 mW outside
-  the SRAMs). Its own checks run at the end of `make signoff` and had not run yet.
-- The revision `mre_engine_eco` was being built. Until its sign-off run ends, the figures of
-  release 1.1 stand for it.
+- The base `mre_engine` is signed off: SIGNOFF PASS, 27 checks passed, and all 11 of its own
+  checks pass.
+- The revision `mre_engine_eco` is not signed off and is released with the same pending row as
+  1.1: SIGNOFF OPEN, every check passed but `equiv`, which leaves the same 4 CRC registers
+  undecided (621 s), and all 12 of its own checks pass, `make check-register-equiv` among them.
+- `make check-handoff-sdc` on the hand-off views gave the sign-off run's worst slacks within
+  1.2 ps.
 
 `signoff run --release` was not run on this release's databases.
 
@@ -110,7 +113,7 @@ its databases.
 
 ## Targets
 
-Every figure is from the release run of 1.1 (`make signoff` at commit 5b634f9), the sign-off
+Every figure is from the release run of 1.2 (`make signoff` at commit e398720), the sign-off
 command's checks or the project's own checks in it, unless the row names another run.
 
 | Target | Limit | Base `mre_engine` | Revision `mre_engine_eco` |
@@ -173,7 +176,7 @@ the clock tree alone, and then swaps the threshold voltage of the cells that the
 needs, chosen on the final report's extraction and made with no router loaded, so that no wire
 changes. `make handoff` writes the views
 of both revisions for chip integration (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode
-and pin order) into `build/handoff/mre_engine` and `build/handoff/mre_engine_eco`. Its SDC files stand alone, each port timed against a named register clock pin, and `make check-handoff-sdc` reads them into plain OpenSTA sessions at SS, TT and FF; in the release run of 1.1 it gave the sign-off run's worst slacks within 1.2 ps. `make picture`
+and pin order) into `build/handoff/mre_engine` and `build/handoff/mre_engine_eco`. Its SDC files stand alone, each port timed against a named register clock pin, and `make check-handoff-sdc` reads them into plain OpenSTA sessions at SS, TT and FF; in the release run of 1.2 it gave the sign-off run's worst slacks within 1.2 ps. `make picture`
 draws the layout picture from the routed database.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS (the base through `make
