@@ -30,7 +30,7 @@ at depths 8 and 16 as well as 4 (`make check-cam-depth`). At depth 4 the logic i
 `make signoff SIGNOFF_RUN_ARGS=--record` at that commit, in a fresh clone with an empty build
 folder on 8 threads, took 5 h 49 min on this machine, whose router needed about 30% more CPU time
 than in the run of 1.1 ([release-run record](runs/release_run_1_2.rst)). It wrote the same
-`runs/signoff.csv` as release 1.1, and every figure of the tables below came out the same:
+`runs/signoff.csv` as release 1.1, and every design figure of the tables below came out the same:
 
 - The base `mre_engine` is signed off: SIGNOFF PASS, 27 checks passed, and all 11 of its own
   checks pass.
