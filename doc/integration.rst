@@ -361,9 +361,8 @@ throughput and latency (bench)         530.2 Mpps, 13 cycles                    
 DRC, LVS, IR drop                      pass, pass, 0.87% (estimate)                  pass, pass, 0.87% (estimate)
 =====================================  ============================================  ============================================
 
-``signoff run --release`` on the base passed the release bars on the databases of release 1.1,
-whose figures are the same (28 checks passed, figures equal to ``runs/signoff.csv``). Not run:
-``signoff run --release`` on the databases of release 1.2, and on the revision, since a row is
-pending, and any timing of the block inside the chip (the block is one flat level with no hierarchy of its own to time). Release
+``signoff run --release`` on the base passed the release bars on a rebuild of the release 1.2
+databases from commit 5d2a250 (29 checks passed, figures equal to ``runs/signoff.csv``). Not run:
+``signoff run --release`` on the revision, since a row is pending, and any timing of the block inside the chip (the block is one flat level with no hierarchy of its own to time). Release
 1.0 (commit 32fc53f) had a mean ``clk_core`` insertion of 457.1 ps at SS and 275.2 ps at FF, and
 +0.3 ps of setup on the base.

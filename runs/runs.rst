@@ -57,6 +57,8 @@ release2_base      e594ea5           sign-off   +14.7   0     +6.7    0         
 release2_eco       e594ea5 + eco/    sign-off   +15.5   0     +12.0   n/a       0      9,948       `release_run_1_1_second`_
 release3_base      570e90c           sign-off   +14.7   0     +6.7    0         0      9,920       `release_run_1_2`_
 release3_eco       570e90c + eco/    sign-off   +15.5   0     +12.0   n/a       0      9,948       `release_run_1_2`_
+rebuild3_base      570e90c           sign-off   +14.7   0     +6.7    0         0      9,920       `release_1_2_rebuild`_
+rebuild3_eco       570e90c + eco/    sign-off   +15.5   0     +12.0   n/a       0      9,948       `release_1_2_rebuild`_
 =================  ================  =========  ======  ====  ======  ========  =====  ==========  ================
 
 .. _place_trial: place_trial.rst
@@ -74,3 +76,4 @@ release3_eco       570e90c + eco/    sign-off   +15.5   0     +12.0   n/a       
 .. _release_run_1_1: release_run_1_1.rst
 .. _release_run_1_1_second: release_run_1_1_second.rst
 .. _release_run_1_2: release_run_1_2.rst
+.. _release_1_2_rebuild: release_1_2_rebuild.rst

@@ -40,7 +40,11 @@ than in the run of 1.1 ([release-run record](runs/release_run_1_2.rst)). It wrot
 - `make check-handoff-sdc` on the hand-off views gave the sign-off run's worst slacks within
   1.2 ps.
 
-`signoff run --release` was not run on this release's databases.
+The release's databases were rebuilt on another machine from commit 5d2a250, which changes only
+records and documents ([rebuild record](runs/release_1_2_rebuild.rst)). On them,
+`signoff run signoff/mre_engine.toml --release` passed the release bars (SIGNOFF PASS, 29 passed,
+every figure equal to `runs/signoff.csv`), and the revision's run gave SIGNOFF OPEN on the same
+`equiv` row, with the same 4 registers undecided (604 s) and every other check passed.
 
 ## Release 1.1
 
